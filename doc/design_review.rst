@@ -1,0 +1,112 @@
+Design review record
+====================
+
+The plan was reviewed against the requirements before design work, by
+reviews that had no part in it. Each row gives the failing case that was
+shown, its severity, the fix now in the specification (or why there is none),
+and the bench run or flow run that covers it. Rows R1 to R12 come from the
+first review of the plan. Rows S1 to S3 come from a second reading of the
+plan, whose cases were reasoned through and not run. The test or run column
+names what exists in the repository, and the status column says whether it
+has been run on the design as it stands (see the runs table for figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - R1
+     - A full segment followed at once by L = 17 overwrites bank words that the second pairs still read.
+     - high
+     - The next segment's K/V are held at ``in_`` until every partition has issued its last K/V read. The next header waits until every tile of the current segment is issued.
+     - bench ``back_to_back`` (256 then 17, 17 then 17)
+     - bench
+   * - R2
+     - The forward carries only K/V, so it cannot feed the next tile directly, and 320 ps out plus 410 ps in does not close abutted.
+     - high
+     - Interface unchanged. The tile wrapper merges the forward with the next tile's header and Q. Both ends are registered at the pins.
+     - bench checks ``fwd_`` equals the K/V beats   b in order in every run. Pin times from sign- off timing, an own script at the first full layout.
+     - ench; pin times open
+   * - R3
+     - L = 240: dealing two pairs per partition puts a split half on a 32-tile partition and needs a ninth query slot.
+     - high
+     - Fixed deal (specification, Schedule), checked by the model to give the smallest largest load. Only n = 9 splits.
+     - model/check_deal.py for n = 1 to 16. Bench ``ragged_long`` (200, 240, 255) with a watchdog.
+     - model, bench
+   * - R4
+     - L = 16 or a document start at 96 leaves a split half with no tile, so the merge waits forever.
+     - high
+     - Split only the unskipped tiles, and only when each half keeps one. With one unskipped tile the block runs whole.
+     - bench ``ragged`` (1, 10, 16, 17), ``split`` (start at 64 gives one unskipped tile).
+     - bench
+   * - R5
+     - A fully masked first tile gives exp2(-inf + inf) = NaN for the row.
+     - high
+     - p = 0 by selection, rescale factor 1 while the maximum is minus infinity, merge weight 0 by selection for a half with l = 0.
+     - bench ``packed`` (starts at 18, 24, 96, 120; L = 48 with a start at 24; L = 17).
+     - model, bench
+   * - R6
+     - A core reset alone lets ``in_ready`` stay high after the logic behind it is cleared, so a beat is lost. PREADY likewise.
+     - high
+     - Each reset is sampled for assertion and release. Port flops are cleared one edge before the logic and reopen one edge after.
+     - bench ``reset_core``, ``reset_apb``, ``reset_both``.
+     - bench
+   * - R7
+     - After a ``fwd_ready`` stall, a beat taken later waits behind queued beats (latency 8).
+     - medium
+     - The 5-cycle bound holds for a beat taken while the east buffer is empty. After a stall the west takes no K/V beat until all credits are back.
+     - bench ``backpressure`` (3-cycle stall) and ``workload`` (``forward_latency``).
+     - bench
+   * - R8
+     - Partition utilisation counted without macros is 72% in the planned outline.
+     - high
+     - Counted as the tools count it, 53%, and the partition re-derived (about 180 x 112 um).
+     - flow/check_floorplan.py on the placed partition.
+     - flow
+   * - R9
+     - Macro pins all on the west edge, a query macro stacked on a bank leaves 4.2 um, and hold buffers are not counted.
+     - high
+     - Macros in facing pairs around a shared pin channel. Hold buffers counted in the area.
+     - Partition placement: overflow and hold- buffer count after repair.
+     - flow
+   * - R10
+     - A west strip of 80 um cannot hold the banks and their registers.
+     - high
+     - 100 um west strip, banks as two facing pairs a row.
+     - Top placement: density and overflow in the west strip.
+     - flow
+   * - R11
+     - Flop-to-flop partition crossings need hold buffers on about 1,024 bits when the tree puts blocks on the macro tree.
+     - high
+     - SRAM and partition clock pins off the macro tree, the top's boundary registers balanced to the partition's insertion delay.
+     - Flat hold at FF across the hierarchy (own script) after the top's clock tree.
+     - open
+   * - R12
+     - The planned registers use most of the top's 18,000 cells.
+     - medium
+     - Crossbar registered once in the top, 4-entry east buffer, single-buffered header.
+     - First top synthesis: cell count against the ``cells`` limit.
+     - flow
+   * - S1
+     - A tile whose key block is not yet loaded reads the previous segment's K/V when packing skips the tiles before it, or after a long west stall.
+     - high
+     - A tile is issued only when its key block is counted as loaded, the count being cleared at the bank hand-over.
+     - bench ``packed`` (start at 240) and ``west_stall`` (3,000 idle cycles in the K/V beats).
+     - bench
+   * - S2
+     - A masked key whose V byte is NaN (0x7F) adds 0 x NaN = NaN to another document's row.
+     - high
+     - The tile accumulates p x V in exact integer arithmetic, and a masked entry contributes zero by selection. E4M3 NaN codes read as zero wherever a byte is decoded.
+     - bench ``packed`` (NaN bytes in masked keys and in padding tokens beyond L).
+     - bench
+   * - S3
+     - The top's IR analysis has no load for the four partitions, so 2% can pass with most of the current missing.
+     - medium
+     - Sign-off counts each hardened partition with its own run's power, which includes its cells and 1.2 mW for each of its 7 SRAMs.
+     - The top's first IR run: its reported total against the sum of the levels.
+     - open
