@@ -11,17 +11,20 @@ else:
     import fpmath
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-PER_LINE = 8
 
 
-def table_lines(name, values):
-    lines = [f"  parameter logic [24:0] {name} [0:{len(values) - 1}] = '{{"]
-    for start in range(0, len(values), PER_LINE):
-        chunk = values[start:start + PER_LINE]
-        last = start + PER_LINE >= len(values)
-        text = ", ".join(f"25'h{value:07x}" for value in chunk)
-        lines.append(f"    {text}{'' if last else ','}")
-    lines.append("  };")
+def table_function(name, values):
+    lines = [
+        f"  function automatic logic [24:0] {name}(input int index);",
+        "    case (index)",
+    ]
+    for index, value in enumerate(values):
+        lines.append(f"      {index}: {name} = 25'h{value:07x};")
+    lines += [
+        f"      default: {name} = 25'h0000000;",
+        "    endcase",
+        "  endfunction",
+    ]
     return lines
 
 
@@ -33,10 +36,10 @@ def render():
         "package fp_tables_pkg;",
         "",
         "  // round(2^24 * 2^(-i/256)), i = 0 .. 256",
-        *table_lines("EXP2_TABLE", fpmath.EXP2_TABLE),
+        *table_function("exp2_entry", fpmath.EXP2_TABLE),
         "",
         "  // round(2^24 * log2(1 + i/256)), i = 0 .. 256",
-        *table_lines("LOG2_TABLE", fpmath.LOG2_TABLE),
+        *table_function("log2_entry", fpmath.LOG2_TABLE),
         "",
         "endpackage",
     ]

@@ -2,77 +2,531 @@
 package fp_tables_pkg;
 
   // round(2^24 * 2^(-i/256)), i = 0 .. 256
-  parameter logic [24:0] EXP2_TABLE [0:256] = '{
-    25'h1000000, 25'h0ff4ecb, 25'h0fe9e11, 25'h0fdedd2, 25'h0fd3e0c, 25'h0fc8ec0, 25'h0fbdfed, 25'h0fb3194,
-    25'h0fa83b3, 25'h0f9d64a, 25'h0f9295a, 25'h0f87ce1, 25'h0f7d0df, 25'h0f72555, 25'h0f67a41, 25'h0f5cfa4,
-    25'h0f5257d, 25'h0f47bcc, 25'h0f3d290, 25'h0f329c9, 25'h0f28177, 25'h0f1d99a, 25'h0f13231, 25'h0f08b3b,
-    25'h0efe4ba, 25'h0ef3eab, 25'h0ee9910, 25'h0edf3e7, 25'h0ed4f30, 25'h0ecaaec, 25'h0ec0719, 25'h0eb63b7,
-    25'h0eac0c7, 25'h0ea1e47, 25'h0e97c38, 25'h0e8da99, 25'h0e8396a, 25'h0e798ab, 25'h0e6f85b, 25'h0e65879,
-    25'h0e5b907, 25'h0e51a03, 25'h0e47b6d, 25'h0e3dd44, 25'h0e33f89, 25'h0e2a23c, 25'h0e2055b, 25'h0e168e7,
-    25'h0e0ccdf, 25'h0e03143, 25'h0df9613, 25'h0defb4e, 25'h0de60f5, 25'h0ddc706, 25'h0dd2d82, 25'h0dc9468,
-    25'h0dbfbb8, 25'h0db6371, 25'h0dacb94, 25'h0da3421, 25'h0d99d16, 25'h0d90673, 25'h0d87039, 25'h0d7da67,
-    25'h0d744fd, 25'h0d6affa, 25'h0d61b5e, 25'h0d58729, 25'h0d4f35b, 25'h0d45ff3, 25'h0d3ccf1, 25'h0d33a54,
-    25'h0d2a81e, 25'h0d2164c, 25'h0d184df, 25'h0d0f3d7, 25'h0d06334, 25'h0cfd2f4, 25'h0cf4319, 25'h0ceb3a1,
-    25'h0ce248c, 25'h0cd95da, 25'h0cd078c, 25'h0cc799f, 25'h0cbec15, 25'h0cb5eed, 25'h0cad226, 25'h0ca45c1,
-    25'h0c9b9be, 25'h0c92e1b, 25'h0c8a2d8, 25'h0c817f7, 25'h0c78d75, 25'h0c70353, 25'h0c67991, 25'h0c5f02e,
-    25'h0c5672a, 25'h0c4de85, 25'h0c4563f, 25'h0c3ce57, 25'h0c346cd, 25'h0c2bfa1, 25'h0c238d2, 25'h0c1b261,
-    25'h0c12c4d, 25'h0c0a695, 25'h0c0213b, 25'h0bf9c3c, 25'h0bf179a, 25'h0be9353, 25'h0be0f68, 25'h0bd8bd8,
-    25'h0bd08a4, 25'h0bc85ca, 25'h0bc034a, 25'h0bb8126, 25'h0baff5b, 25'h0ba7dea, 25'h0b9fcd2, 25'h0b97c14,
-    25'h0b8fbaf, 25'h0b87ba3, 25'h0b7fbf0, 25'h0b77c95, 25'h0b6fd92, 25'h0b67ee7, 25'h0b60094, 25'h0b58298,
-    25'h0b504f3, 25'h0b487a6, 25'h0b40aaf, 25'h0b38e0e, 25'h0b311c4, 25'h0b295d0, 25'h0b21a32, 25'h0b19ee9,
-    25'h0b123f6, 25'h0b0a957, 25'h0b02f0e, 25'h0afb519, 25'h0af3b79, 25'h0aec22d, 25'h0ae4934, 25'h0add090,
-    25'h0ad583f, 25'h0ace041, 25'h0ac6897, 25'h0abf13f, 25'h0ab7a3a, 25'h0ab0387, 25'h0aa8d26, 25'h0aa1718,
-    25'h0a9a15b, 25'h0a92bef, 25'h0a8b6d5, 25'h0a8420c, 25'h0a7cd94, 25'h0a7596c, 25'h0a6e595, 25'h0a6720e,
-    25'h0a5fed7, 25'h0a58bef, 25'h0a51958, 25'h0a4a70f, 25'h0a43516, 25'h0a3c36b, 25'h0a3520f, 25'h0a2e102,
-    25'h0a27043, 25'h0a1ffd2, 25'h0a18faf, 25'h0a11fd9, 25'h0a0b051, 25'h0a04116, 25'h09fd228, 25'h09f6387,
-    25'h09ef532, 25'h09e872a, 25'h09e196e, 25'h09dabfe, 25'h09d3eda, 25'h09cd201, 25'h09c6573, 25'h09bf931,
-    25'h09b8d3a, 25'h09b218d, 25'h09ab62b, 25'h09a4b13, 25'h099e046, 25'h09975c2, 25'h0990b88, 25'h098a197,
-    25'h09837f0, 25'h097ce92, 25'h097657d, 25'h096fcb1, 25'h096942d, 25'h0962bf2, 25'h095c3ff, 25'h0955c53,
-    25'h094f4f0, 25'h0948dd4, 25'h09426ff, 25'h093c072, 25'h0935a2b, 25'h092f42c, 25'h0928e72, 25'h0922900,
-    25'h091c3d3, 25'h0915eed, 25'h090fa4d, 25'h09095f2, 25'h09031dc, 25'h08fce0c, 25'h08f6a81, 25'h08f073b,
-    25'h08ea43a, 25'h08e417d, 25'h08ddf04, 25'h08d7cd0, 25'h08d1adf, 25'h08cb933, 25'h08c57ca, 25'h08bf6a4,
-    25'h08b95c2, 25'h08b3523, 25'h08ad4c6, 25'h08a74ad, 25'h08a14d5, 25'h089b541, 25'h08955ee, 25'h088f6dd,
-    25'h088980f, 25'h0883981, 25'h087db35, 25'h0877d2b, 25'h0871f62, 25'h086c1d9, 25'h0866491, 25'h086078a,
-    25'h085aac3, 25'h0854e3d, 25'h084f1f6, 25'h08495f0, 25'h0843a29, 25'h083dea1, 25'h0838359, 25'h0832850,
-    25'h082cd87, 25'h08272fc, 25'h08218af, 25'h081bea1, 25'h08164d2, 25'h0810b41, 25'h080b1ed, 25'h08058d8,
-    25'h0800000
-  };
+  function automatic logic [24:0] exp2_entry(input int index);
+    case (index)
+      0: exp2_entry = 25'h1000000;
+      1: exp2_entry = 25'h0ff4ecb;
+      2: exp2_entry = 25'h0fe9e11;
+      3: exp2_entry = 25'h0fdedd2;
+      4: exp2_entry = 25'h0fd3e0c;
+      5: exp2_entry = 25'h0fc8ec0;
+      6: exp2_entry = 25'h0fbdfed;
+      7: exp2_entry = 25'h0fb3194;
+      8: exp2_entry = 25'h0fa83b3;
+      9: exp2_entry = 25'h0f9d64a;
+      10: exp2_entry = 25'h0f9295a;
+      11: exp2_entry = 25'h0f87ce1;
+      12: exp2_entry = 25'h0f7d0df;
+      13: exp2_entry = 25'h0f72555;
+      14: exp2_entry = 25'h0f67a41;
+      15: exp2_entry = 25'h0f5cfa4;
+      16: exp2_entry = 25'h0f5257d;
+      17: exp2_entry = 25'h0f47bcc;
+      18: exp2_entry = 25'h0f3d290;
+      19: exp2_entry = 25'h0f329c9;
+      20: exp2_entry = 25'h0f28177;
+      21: exp2_entry = 25'h0f1d99a;
+      22: exp2_entry = 25'h0f13231;
+      23: exp2_entry = 25'h0f08b3b;
+      24: exp2_entry = 25'h0efe4ba;
+      25: exp2_entry = 25'h0ef3eab;
+      26: exp2_entry = 25'h0ee9910;
+      27: exp2_entry = 25'h0edf3e7;
+      28: exp2_entry = 25'h0ed4f30;
+      29: exp2_entry = 25'h0ecaaec;
+      30: exp2_entry = 25'h0ec0719;
+      31: exp2_entry = 25'h0eb63b7;
+      32: exp2_entry = 25'h0eac0c7;
+      33: exp2_entry = 25'h0ea1e47;
+      34: exp2_entry = 25'h0e97c38;
+      35: exp2_entry = 25'h0e8da99;
+      36: exp2_entry = 25'h0e8396a;
+      37: exp2_entry = 25'h0e798ab;
+      38: exp2_entry = 25'h0e6f85b;
+      39: exp2_entry = 25'h0e65879;
+      40: exp2_entry = 25'h0e5b907;
+      41: exp2_entry = 25'h0e51a03;
+      42: exp2_entry = 25'h0e47b6d;
+      43: exp2_entry = 25'h0e3dd44;
+      44: exp2_entry = 25'h0e33f89;
+      45: exp2_entry = 25'h0e2a23c;
+      46: exp2_entry = 25'h0e2055b;
+      47: exp2_entry = 25'h0e168e7;
+      48: exp2_entry = 25'h0e0ccdf;
+      49: exp2_entry = 25'h0e03143;
+      50: exp2_entry = 25'h0df9613;
+      51: exp2_entry = 25'h0defb4e;
+      52: exp2_entry = 25'h0de60f5;
+      53: exp2_entry = 25'h0ddc706;
+      54: exp2_entry = 25'h0dd2d82;
+      55: exp2_entry = 25'h0dc9468;
+      56: exp2_entry = 25'h0dbfbb8;
+      57: exp2_entry = 25'h0db6371;
+      58: exp2_entry = 25'h0dacb94;
+      59: exp2_entry = 25'h0da3421;
+      60: exp2_entry = 25'h0d99d16;
+      61: exp2_entry = 25'h0d90673;
+      62: exp2_entry = 25'h0d87039;
+      63: exp2_entry = 25'h0d7da67;
+      64: exp2_entry = 25'h0d744fd;
+      65: exp2_entry = 25'h0d6affa;
+      66: exp2_entry = 25'h0d61b5e;
+      67: exp2_entry = 25'h0d58729;
+      68: exp2_entry = 25'h0d4f35b;
+      69: exp2_entry = 25'h0d45ff3;
+      70: exp2_entry = 25'h0d3ccf1;
+      71: exp2_entry = 25'h0d33a54;
+      72: exp2_entry = 25'h0d2a81e;
+      73: exp2_entry = 25'h0d2164c;
+      74: exp2_entry = 25'h0d184df;
+      75: exp2_entry = 25'h0d0f3d7;
+      76: exp2_entry = 25'h0d06334;
+      77: exp2_entry = 25'h0cfd2f4;
+      78: exp2_entry = 25'h0cf4319;
+      79: exp2_entry = 25'h0ceb3a1;
+      80: exp2_entry = 25'h0ce248c;
+      81: exp2_entry = 25'h0cd95da;
+      82: exp2_entry = 25'h0cd078c;
+      83: exp2_entry = 25'h0cc799f;
+      84: exp2_entry = 25'h0cbec15;
+      85: exp2_entry = 25'h0cb5eed;
+      86: exp2_entry = 25'h0cad226;
+      87: exp2_entry = 25'h0ca45c1;
+      88: exp2_entry = 25'h0c9b9be;
+      89: exp2_entry = 25'h0c92e1b;
+      90: exp2_entry = 25'h0c8a2d8;
+      91: exp2_entry = 25'h0c817f7;
+      92: exp2_entry = 25'h0c78d75;
+      93: exp2_entry = 25'h0c70353;
+      94: exp2_entry = 25'h0c67991;
+      95: exp2_entry = 25'h0c5f02e;
+      96: exp2_entry = 25'h0c5672a;
+      97: exp2_entry = 25'h0c4de85;
+      98: exp2_entry = 25'h0c4563f;
+      99: exp2_entry = 25'h0c3ce57;
+      100: exp2_entry = 25'h0c346cd;
+      101: exp2_entry = 25'h0c2bfa1;
+      102: exp2_entry = 25'h0c238d2;
+      103: exp2_entry = 25'h0c1b261;
+      104: exp2_entry = 25'h0c12c4d;
+      105: exp2_entry = 25'h0c0a695;
+      106: exp2_entry = 25'h0c0213b;
+      107: exp2_entry = 25'h0bf9c3c;
+      108: exp2_entry = 25'h0bf179a;
+      109: exp2_entry = 25'h0be9353;
+      110: exp2_entry = 25'h0be0f68;
+      111: exp2_entry = 25'h0bd8bd8;
+      112: exp2_entry = 25'h0bd08a4;
+      113: exp2_entry = 25'h0bc85ca;
+      114: exp2_entry = 25'h0bc034a;
+      115: exp2_entry = 25'h0bb8126;
+      116: exp2_entry = 25'h0baff5b;
+      117: exp2_entry = 25'h0ba7dea;
+      118: exp2_entry = 25'h0b9fcd2;
+      119: exp2_entry = 25'h0b97c14;
+      120: exp2_entry = 25'h0b8fbaf;
+      121: exp2_entry = 25'h0b87ba3;
+      122: exp2_entry = 25'h0b7fbf0;
+      123: exp2_entry = 25'h0b77c95;
+      124: exp2_entry = 25'h0b6fd92;
+      125: exp2_entry = 25'h0b67ee7;
+      126: exp2_entry = 25'h0b60094;
+      127: exp2_entry = 25'h0b58298;
+      128: exp2_entry = 25'h0b504f3;
+      129: exp2_entry = 25'h0b487a6;
+      130: exp2_entry = 25'h0b40aaf;
+      131: exp2_entry = 25'h0b38e0e;
+      132: exp2_entry = 25'h0b311c4;
+      133: exp2_entry = 25'h0b295d0;
+      134: exp2_entry = 25'h0b21a32;
+      135: exp2_entry = 25'h0b19ee9;
+      136: exp2_entry = 25'h0b123f6;
+      137: exp2_entry = 25'h0b0a957;
+      138: exp2_entry = 25'h0b02f0e;
+      139: exp2_entry = 25'h0afb519;
+      140: exp2_entry = 25'h0af3b79;
+      141: exp2_entry = 25'h0aec22d;
+      142: exp2_entry = 25'h0ae4934;
+      143: exp2_entry = 25'h0add090;
+      144: exp2_entry = 25'h0ad583f;
+      145: exp2_entry = 25'h0ace041;
+      146: exp2_entry = 25'h0ac6897;
+      147: exp2_entry = 25'h0abf13f;
+      148: exp2_entry = 25'h0ab7a3a;
+      149: exp2_entry = 25'h0ab0387;
+      150: exp2_entry = 25'h0aa8d26;
+      151: exp2_entry = 25'h0aa1718;
+      152: exp2_entry = 25'h0a9a15b;
+      153: exp2_entry = 25'h0a92bef;
+      154: exp2_entry = 25'h0a8b6d5;
+      155: exp2_entry = 25'h0a8420c;
+      156: exp2_entry = 25'h0a7cd94;
+      157: exp2_entry = 25'h0a7596c;
+      158: exp2_entry = 25'h0a6e595;
+      159: exp2_entry = 25'h0a6720e;
+      160: exp2_entry = 25'h0a5fed7;
+      161: exp2_entry = 25'h0a58bef;
+      162: exp2_entry = 25'h0a51958;
+      163: exp2_entry = 25'h0a4a70f;
+      164: exp2_entry = 25'h0a43516;
+      165: exp2_entry = 25'h0a3c36b;
+      166: exp2_entry = 25'h0a3520f;
+      167: exp2_entry = 25'h0a2e102;
+      168: exp2_entry = 25'h0a27043;
+      169: exp2_entry = 25'h0a1ffd2;
+      170: exp2_entry = 25'h0a18faf;
+      171: exp2_entry = 25'h0a11fd9;
+      172: exp2_entry = 25'h0a0b051;
+      173: exp2_entry = 25'h0a04116;
+      174: exp2_entry = 25'h09fd228;
+      175: exp2_entry = 25'h09f6387;
+      176: exp2_entry = 25'h09ef532;
+      177: exp2_entry = 25'h09e872a;
+      178: exp2_entry = 25'h09e196e;
+      179: exp2_entry = 25'h09dabfe;
+      180: exp2_entry = 25'h09d3eda;
+      181: exp2_entry = 25'h09cd201;
+      182: exp2_entry = 25'h09c6573;
+      183: exp2_entry = 25'h09bf931;
+      184: exp2_entry = 25'h09b8d3a;
+      185: exp2_entry = 25'h09b218d;
+      186: exp2_entry = 25'h09ab62b;
+      187: exp2_entry = 25'h09a4b13;
+      188: exp2_entry = 25'h099e046;
+      189: exp2_entry = 25'h09975c2;
+      190: exp2_entry = 25'h0990b88;
+      191: exp2_entry = 25'h098a197;
+      192: exp2_entry = 25'h09837f0;
+      193: exp2_entry = 25'h097ce92;
+      194: exp2_entry = 25'h097657d;
+      195: exp2_entry = 25'h096fcb1;
+      196: exp2_entry = 25'h096942d;
+      197: exp2_entry = 25'h0962bf2;
+      198: exp2_entry = 25'h095c3ff;
+      199: exp2_entry = 25'h0955c53;
+      200: exp2_entry = 25'h094f4f0;
+      201: exp2_entry = 25'h0948dd4;
+      202: exp2_entry = 25'h09426ff;
+      203: exp2_entry = 25'h093c072;
+      204: exp2_entry = 25'h0935a2b;
+      205: exp2_entry = 25'h092f42c;
+      206: exp2_entry = 25'h0928e72;
+      207: exp2_entry = 25'h0922900;
+      208: exp2_entry = 25'h091c3d3;
+      209: exp2_entry = 25'h0915eed;
+      210: exp2_entry = 25'h090fa4d;
+      211: exp2_entry = 25'h09095f2;
+      212: exp2_entry = 25'h09031dc;
+      213: exp2_entry = 25'h08fce0c;
+      214: exp2_entry = 25'h08f6a81;
+      215: exp2_entry = 25'h08f073b;
+      216: exp2_entry = 25'h08ea43a;
+      217: exp2_entry = 25'h08e417d;
+      218: exp2_entry = 25'h08ddf04;
+      219: exp2_entry = 25'h08d7cd0;
+      220: exp2_entry = 25'h08d1adf;
+      221: exp2_entry = 25'h08cb933;
+      222: exp2_entry = 25'h08c57ca;
+      223: exp2_entry = 25'h08bf6a4;
+      224: exp2_entry = 25'h08b95c2;
+      225: exp2_entry = 25'h08b3523;
+      226: exp2_entry = 25'h08ad4c6;
+      227: exp2_entry = 25'h08a74ad;
+      228: exp2_entry = 25'h08a14d5;
+      229: exp2_entry = 25'h089b541;
+      230: exp2_entry = 25'h08955ee;
+      231: exp2_entry = 25'h088f6dd;
+      232: exp2_entry = 25'h088980f;
+      233: exp2_entry = 25'h0883981;
+      234: exp2_entry = 25'h087db35;
+      235: exp2_entry = 25'h0877d2b;
+      236: exp2_entry = 25'h0871f62;
+      237: exp2_entry = 25'h086c1d9;
+      238: exp2_entry = 25'h0866491;
+      239: exp2_entry = 25'h086078a;
+      240: exp2_entry = 25'h085aac3;
+      241: exp2_entry = 25'h0854e3d;
+      242: exp2_entry = 25'h084f1f6;
+      243: exp2_entry = 25'h08495f0;
+      244: exp2_entry = 25'h0843a29;
+      245: exp2_entry = 25'h083dea1;
+      246: exp2_entry = 25'h0838359;
+      247: exp2_entry = 25'h0832850;
+      248: exp2_entry = 25'h082cd87;
+      249: exp2_entry = 25'h08272fc;
+      250: exp2_entry = 25'h08218af;
+      251: exp2_entry = 25'h081bea1;
+      252: exp2_entry = 25'h08164d2;
+      253: exp2_entry = 25'h0810b41;
+      254: exp2_entry = 25'h080b1ed;
+      255: exp2_entry = 25'h08058d8;
+      256: exp2_entry = 25'h0800000;
+      default: exp2_entry = 25'h0000000;
+    endcase
+  endfunction
 
   // round(2^24 * log2(1 + i/256)), i = 0 .. 256
-  parameter logic [24:0] LOG2_TABLE [0:256] = '{
-    25'h0000000, 25'h001709c, 25'h002dfca, 25'h0044d8c, 25'h005b9e6, 25'h00724d9, 25'h0088e69, 25'h009f698,
-    25'h00b5d6a, 25'h00cc2e0, 25'h00e26fd, 25'h00f89c5, 25'h010eb39, 25'h0124b5b, 25'h013aa30, 25'h01507b8,
-    25'h01663f7, 25'h017beef, 25'h01918a1, 25'h01a7112, 25'h01bc842, 25'h01d1e35, 25'h01e72ec, 25'h01fc66a,
-    25'h02118b1, 25'h02269c3, 25'h023b9a3, 25'h0250853, 25'h02655d4, 25'h027a229, 25'h028ed54, 25'h02a3757,
-    25'h02b8034, 25'h02cc7ee, 25'h02e0e86, 25'h02f53fe, 25'h0309858, 25'h031db96, 25'h0331dba, 25'h0345ec6,
-    25'h0359ebc, 25'h036dd9e, 25'h0381b6e, 25'h039582c, 25'h03a93dd, 25'h03bce80, 25'h03d0818, 25'h03e40a6,
-    25'h03f782d, 25'h040aeaf, 25'h041e42b, 25'h04318a6, 25'h0444c1f, 25'h0457e9a, 25'h046b017, 25'h047e098,
-    25'h049101f, 25'h04a3ead, 25'h04b6c44, 25'h04c98e6, 25'h04dc493, 25'h04eef4f, 25'h0501919, 25'h05141f4,
-    25'h05269e1, 25'h05390e2, 25'h054b6f8, 25'h055dc24, 25'h0570069, 25'h05823c7, 25'h0594640, 25'h05a67d5,
-    25'h05b8887, 25'h05ca859, 25'h05dc74b, 25'h05ee55f, 25'h0600296, 25'h0611ef1, 25'h0623a72, 25'h063551a,
-    25'h0646eea, 25'h06587e4, 25'h066a009, 25'h067b75a, 25'h068cdd8, 25'h069e385, 25'h06af862, 25'h06c0c70,
-    25'h06d1fb0, 25'h06e3223, 25'h06f43cc, 25'h07054aa, 25'h07164bf, 25'h072740c, 25'h0738292, 25'h0749053,
-    25'h0759d50, 25'h076a989, 25'h077b4ff, 25'h078bfb5, 25'h079c9ab, 25'h07ad2e1, 25'h07bdb5a, 25'h07ce316,
-    25'h07dea16, 25'h07ef05b, 25'h07ff5e6, 25'h080fab9, 25'h081fed4, 25'h0830239, 25'h08404e8, 25'h08506e2,
-    25'h0860828, 25'h08708bc, 25'h088089e, 25'h08907cf, 25'h08a0650, 25'h08b0422, 25'h08c0146, 25'h08cfdbe,
-    25'h08df989, 25'h08ef4a9, 25'h08fef1f, 25'h090e8eb, 25'h091e20f, 25'h092da8b, 25'h093d260, 25'h094c990,
-    25'h095c01a, 25'h096b601, 25'h097ab44, 25'h0989fe4, 25'h09993e3, 25'h09a8742, 25'h09b7a00, 25'h09c6c1f,
-    25'h09d5da0, 25'h09e4e83, 25'h09f3eca, 25'h0a02e74, 25'h0a11d84, 25'h0a20bf9, 25'h0a2f9d5, 25'h0a3e718,
-    25'h0a4d3c2, 25'h0a5bfd6, 25'h0a6ab53, 25'h0a7963a, 25'h0a8808c, 25'h0a96a4a, 25'h0aa5374, 25'h0ab3c0c,
-    25'h0ac2411, 25'h0ad0b85, 25'h0adf268, 25'h0aed8bc, 25'h0afbe80, 25'h0b0a3b5, 25'h0b1885c, 25'h0b26c77,
-    25'h0b35004, 25'h0b43306, 25'h0b5157d, 25'h0b5f769, 25'h0b6d8cb, 25'h0b7b9a4, 25'h0b899f5, 25'h0b979bd,
-    25'h0ba58ff, 25'h0bb37b9, 25'h0bc15ee, 25'h0bcf39d, 25'h0bdd0c8, 25'h0bead6e, 25'h0bf8991, 25'h0c06531,
-    25'h0c1404f, 25'h0c21aeb, 25'h0c2f506, 25'h0c3cea0, 25'h0c4a7ba, 25'h0c58055, 25'h0c65872, 25'h0c73010,
-    25'h0c80731, 25'h0c8ddd4, 25'h0c9b3fb, 25'h0ca89a7, 25'h0cb5ed7, 25'h0cc338c, 25'h0cd07c7, 25'h0cddb88,
-    25'h0ceaed0, 25'h0cf819f, 25'h0d053f7, 25'h0d125d7, 25'h0d1f740, 25'h0d2c832, 25'h0d398af, 25'h0d468b6,
-    25'h0d53848, 25'h0d60765, 25'h0d6d60f, 25'h0d7a446, 25'h0d87209, 25'h0d93f5a, 25'h0da0c3a, 25'h0dad8a8,
-    25'h0dba4a4, 25'h0dc7031, 25'h0dd3b4e, 25'h0de05fb, 25'h0ded039, 25'h0df9a09, 25'h0e0636a, 25'h0e12c5e,
-    25'h0e1f4e5, 25'h0e2bcff, 25'h0e384ad, 25'h0e44bf0, 25'h0e512c7, 25'h0e5d933, 25'h0e69f35, 25'h0e764cd,
-    25'h0e829fb, 25'h0e8eec1, 25'h0e9b31e, 25'h0ea7712, 25'h0eb3a9f, 25'h0ebfdc5, 25'h0ecc083, 25'h0ed82db,
-    25'h0ee44cd, 25'h0ef065a, 25'h0efc781, 25'h0f08843, 25'h0f148a1, 25'h0f2089b, 25'h0f2c832, 25'h0f38765,
-    25'h0f44636, 25'h0f504a4, 25'h0f5c2b0, 25'h0f6805a, 25'h0f73da4, 25'h0f7fa8c, 25'h0f8b714, 25'h0f9733c,
-    25'h0fa2f04, 25'h0faea6d, 25'h0fba578, 25'h0fc6023, 25'h0fd1a71, 25'h0fdd460, 25'h0fe8df2, 25'h0ff4728,
-    25'h1000000
-  };
+  function automatic logic [24:0] log2_entry(input int index);
+    case (index)
+      0: log2_entry = 25'h0000000;
+      1: log2_entry = 25'h001709c;
+      2: log2_entry = 25'h002dfca;
+      3: log2_entry = 25'h0044d8c;
+      4: log2_entry = 25'h005b9e6;
+      5: log2_entry = 25'h00724d9;
+      6: log2_entry = 25'h0088e69;
+      7: log2_entry = 25'h009f698;
+      8: log2_entry = 25'h00b5d6a;
+      9: log2_entry = 25'h00cc2e0;
+      10: log2_entry = 25'h00e26fd;
+      11: log2_entry = 25'h00f89c5;
+      12: log2_entry = 25'h010eb39;
+      13: log2_entry = 25'h0124b5b;
+      14: log2_entry = 25'h013aa30;
+      15: log2_entry = 25'h01507b8;
+      16: log2_entry = 25'h01663f7;
+      17: log2_entry = 25'h017beef;
+      18: log2_entry = 25'h01918a1;
+      19: log2_entry = 25'h01a7112;
+      20: log2_entry = 25'h01bc842;
+      21: log2_entry = 25'h01d1e35;
+      22: log2_entry = 25'h01e72ec;
+      23: log2_entry = 25'h01fc66a;
+      24: log2_entry = 25'h02118b1;
+      25: log2_entry = 25'h02269c3;
+      26: log2_entry = 25'h023b9a3;
+      27: log2_entry = 25'h0250853;
+      28: log2_entry = 25'h02655d4;
+      29: log2_entry = 25'h027a229;
+      30: log2_entry = 25'h028ed54;
+      31: log2_entry = 25'h02a3757;
+      32: log2_entry = 25'h02b8034;
+      33: log2_entry = 25'h02cc7ee;
+      34: log2_entry = 25'h02e0e86;
+      35: log2_entry = 25'h02f53fe;
+      36: log2_entry = 25'h0309858;
+      37: log2_entry = 25'h031db96;
+      38: log2_entry = 25'h0331dba;
+      39: log2_entry = 25'h0345ec6;
+      40: log2_entry = 25'h0359ebc;
+      41: log2_entry = 25'h036dd9e;
+      42: log2_entry = 25'h0381b6e;
+      43: log2_entry = 25'h039582c;
+      44: log2_entry = 25'h03a93dd;
+      45: log2_entry = 25'h03bce80;
+      46: log2_entry = 25'h03d0818;
+      47: log2_entry = 25'h03e40a6;
+      48: log2_entry = 25'h03f782d;
+      49: log2_entry = 25'h040aeaf;
+      50: log2_entry = 25'h041e42b;
+      51: log2_entry = 25'h04318a6;
+      52: log2_entry = 25'h0444c1f;
+      53: log2_entry = 25'h0457e9a;
+      54: log2_entry = 25'h046b017;
+      55: log2_entry = 25'h047e098;
+      56: log2_entry = 25'h049101f;
+      57: log2_entry = 25'h04a3ead;
+      58: log2_entry = 25'h04b6c44;
+      59: log2_entry = 25'h04c98e6;
+      60: log2_entry = 25'h04dc493;
+      61: log2_entry = 25'h04eef4f;
+      62: log2_entry = 25'h0501919;
+      63: log2_entry = 25'h05141f4;
+      64: log2_entry = 25'h05269e1;
+      65: log2_entry = 25'h05390e2;
+      66: log2_entry = 25'h054b6f8;
+      67: log2_entry = 25'h055dc24;
+      68: log2_entry = 25'h0570069;
+      69: log2_entry = 25'h05823c7;
+      70: log2_entry = 25'h0594640;
+      71: log2_entry = 25'h05a67d5;
+      72: log2_entry = 25'h05b8887;
+      73: log2_entry = 25'h05ca859;
+      74: log2_entry = 25'h05dc74b;
+      75: log2_entry = 25'h05ee55f;
+      76: log2_entry = 25'h0600296;
+      77: log2_entry = 25'h0611ef1;
+      78: log2_entry = 25'h0623a72;
+      79: log2_entry = 25'h063551a;
+      80: log2_entry = 25'h0646eea;
+      81: log2_entry = 25'h06587e4;
+      82: log2_entry = 25'h066a009;
+      83: log2_entry = 25'h067b75a;
+      84: log2_entry = 25'h068cdd8;
+      85: log2_entry = 25'h069e385;
+      86: log2_entry = 25'h06af862;
+      87: log2_entry = 25'h06c0c70;
+      88: log2_entry = 25'h06d1fb0;
+      89: log2_entry = 25'h06e3223;
+      90: log2_entry = 25'h06f43cc;
+      91: log2_entry = 25'h07054aa;
+      92: log2_entry = 25'h07164bf;
+      93: log2_entry = 25'h072740c;
+      94: log2_entry = 25'h0738292;
+      95: log2_entry = 25'h0749053;
+      96: log2_entry = 25'h0759d50;
+      97: log2_entry = 25'h076a989;
+      98: log2_entry = 25'h077b4ff;
+      99: log2_entry = 25'h078bfb5;
+      100: log2_entry = 25'h079c9ab;
+      101: log2_entry = 25'h07ad2e1;
+      102: log2_entry = 25'h07bdb5a;
+      103: log2_entry = 25'h07ce316;
+      104: log2_entry = 25'h07dea16;
+      105: log2_entry = 25'h07ef05b;
+      106: log2_entry = 25'h07ff5e6;
+      107: log2_entry = 25'h080fab9;
+      108: log2_entry = 25'h081fed4;
+      109: log2_entry = 25'h0830239;
+      110: log2_entry = 25'h08404e8;
+      111: log2_entry = 25'h08506e2;
+      112: log2_entry = 25'h0860828;
+      113: log2_entry = 25'h08708bc;
+      114: log2_entry = 25'h088089e;
+      115: log2_entry = 25'h08907cf;
+      116: log2_entry = 25'h08a0650;
+      117: log2_entry = 25'h08b0422;
+      118: log2_entry = 25'h08c0146;
+      119: log2_entry = 25'h08cfdbe;
+      120: log2_entry = 25'h08df989;
+      121: log2_entry = 25'h08ef4a9;
+      122: log2_entry = 25'h08fef1f;
+      123: log2_entry = 25'h090e8eb;
+      124: log2_entry = 25'h091e20f;
+      125: log2_entry = 25'h092da8b;
+      126: log2_entry = 25'h093d260;
+      127: log2_entry = 25'h094c990;
+      128: log2_entry = 25'h095c01a;
+      129: log2_entry = 25'h096b601;
+      130: log2_entry = 25'h097ab44;
+      131: log2_entry = 25'h0989fe4;
+      132: log2_entry = 25'h09993e3;
+      133: log2_entry = 25'h09a8742;
+      134: log2_entry = 25'h09b7a00;
+      135: log2_entry = 25'h09c6c1f;
+      136: log2_entry = 25'h09d5da0;
+      137: log2_entry = 25'h09e4e83;
+      138: log2_entry = 25'h09f3eca;
+      139: log2_entry = 25'h0a02e74;
+      140: log2_entry = 25'h0a11d84;
+      141: log2_entry = 25'h0a20bf9;
+      142: log2_entry = 25'h0a2f9d5;
+      143: log2_entry = 25'h0a3e718;
+      144: log2_entry = 25'h0a4d3c2;
+      145: log2_entry = 25'h0a5bfd6;
+      146: log2_entry = 25'h0a6ab53;
+      147: log2_entry = 25'h0a7963a;
+      148: log2_entry = 25'h0a8808c;
+      149: log2_entry = 25'h0a96a4a;
+      150: log2_entry = 25'h0aa5374;
+      151: log2_entry = 25'h0ab3c0c;
+      152: log2_entry = 25'h0ac2411;
+      153: log2_entry = 25'h0ad0b85;
+      154: log2_entry = 25'h0adf268;
+      155: log2_entry = 25'h0aed8bc;
+      156: log2_entry = 25'h0afbe80;
+      157: log2_entry = 25'h0b0a3b5;
+      158: log2_entry = 25'h0b1885c;
+      159: log2_entry = 25'h0b26c77;
+      160: log2_entry = 25'h0b35004;
+      161: log2_entry = 25'h0b43306;
+      162: log2_entry = 25'h0b5157d;
+      163: log2_entry = 25'h0b5f769;
+      164: log2_entry = 25'h0b6d8cb;
+      165: log2_entry = 25'h0b7b9a4;
+      166: log2_entry = 25'h0b899f5;
+      167: log2_entry = 25'h0b979bd;
+      168: log2_entry = 25'h0ba58ff;
+      169: log2_entry = 25'h0bb37b9;
+      170: log2_entry = 25'h0bc15ee;
+      171: log2_entry = 25'h0bcf39d;
+      172: log2_entry = 25'h0bdd0c8;
+      173: log2_entry = 25'h0bead6e;
+      174: log2_entry = 25'h0bf8991;
+      175: log2_entry = 25'h0c06531;
+      176: log2_entry = 25'h0c1404f;
+      177: log2_entry = 25'h0c21aeb;
+      178: log2_entry = 25'h0c2f506;
+      179: log2_entry = 25'h0c3cea0;
+      180: log2_entry = 25'h0c4a7ba;
+      181: log2_entry = 25'h0c58055;
+      182: log2_entry = 25'h0c65872;
+      183: log2_entry = 25'h0c73010;
+      184: log2_entry = 25'h0c80731;
+      185: log2_entry = 25'h0c8ddd4;
+      186: log2_entry = 25'h0c9b3fb;
+      187: log2_entry = 25'h0ca89a7;
+      188: log2_entry = 25'h0cb5ed7;
+      189: log2_entry = 25'h0cc338c;
+      190: log2_entry = 25'h0cd07c7;
+      191: log2_entry = 25'h0cddb88;
+      192: log2_entry = 25'h0ceaed0;
+      193: log2_entry = 25'h0cf819f;
+      194: log2_entry = 25'h0d053f7;
+      195: log2_entry = 25'h0d125d7;
+      196: log2_entry = 25'h0d1f740;
+      197: log2_entry = 25'h0d2c832;
+      198: log2_entry = 25'h0d398af;
+      199: log2_entry = 25'h0d468b6;
+      200: log2_entry = 25'h0d53848;
+      201: log2_entry = 25'h0d60765;
+      202: log2_entry = 25'h0d6d60f;
+      203: log2_entry = 25'h0d7a446;
+      204: log2_entry = 25'h0d87209;
+      205: log2_entry = 25'h0d93f5a;
+      206: log2_entry = 25'h0da0c3a;
+      207: log2_entry = 25'h0dad8a8;
+      208: log2_entry = 25'h0dba4a4;
+      209: log2_entry = 25'h0dc7031;
+      210: log2_entry = 25'h0dd3b4e;
+      211: log2_entry = 25'h0de05fb;
+      212: log2_entry = 25'h0ded039;
+      213: log2_entry = 25'h0df9a09;
+      214: log2_entry = 25'h0e0636a;
+      215: log2_entry = 25'h0e12c5e;
+      216: log2_entry = 25'h0e1f4e5;
+      217: log2_entry = 25'h0e2bcff;
+      218: log2_entry = 25'h0e384ad;
+      219: log2_entry = 25'h0e44bf0;
+      220: log2_entry = 25'h0e512c7;
+      221: log2_entry = 25'h0e5d933;
+      222: log2_entry = 25'h0e69f35;
+      223: log2_entry = 25'h0e764cd;
+      224: log2_entry = 25'h0e829fb;
+      225: log2_entry = 25'h0e8eec1;
+      226: log2_entry = 25'h0e9b31e;
+      227: log2_entry = 25'h0ea7712;
+      228: log2_entry = 25'h0eb3a9f;
+      229: log2_entry = 25'h0ebfdc5;
+      230: log2_entry = 25'h0ecc083;
+      231: log2_entry = 25'h0ed82db;
+      232: log2_entry = 25'h0ee44cd;
+      233: log2_entry = 25'h0ef065a;
+      234: log2_entry = 25'h0efc781;
+      235: log2_entry = 25'h0f08843;
+      236: log2_entry = 25'h0f148a1;
+      237: log2_entry = 25'h0f2089b;
+      238: log2_entry = 25'h0f2c832;
+      239: log2_entry = 25'h0f38765;
+      240: log2_entry = 25'h0f44636;
+      241: log2_entry = 25'h0f504a4;
+      242: log2_entry = 25'h0f5c2b0;
+      243: log2_entry = 25'h0f6805a;
+      244: log2_entry = 25'h0f73da4;
+      245: log2_entry = 25'h0f7fa8c;
+      246: log2_entry = 25'h0f8b714;
+      247: log2_entry = 25'h0f9733c;
+      248: log2_entry = 25'h0fa2f04;
+      249: log2_entry = 25'h0faea6d;
+      250: log2_entry = 25'h0fba578;
+      251: log2_entry = 25'h0fc6023;
+      252: log2_entry = 25'h0fd1a71;
+      253: log2_entry = 25'h0fdd460;
+      254: log2_entry = 25'h0fe8df2;
+      255: log2_entry = 25'h0ff4728;
+      256: log2_entry = 25'h1000000;
+      default: log2_entry = 25'h0000000;
+    endcase
+  endfunction
 
 endpackage
