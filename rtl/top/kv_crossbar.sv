@@ -1,0 +1,178 @@
+// Connects the partitions' K/V read ports to the eight banks. The frame counter
+// runs at the partition pins, so a request seen at the pins in the first cycle
+// of slot u is registered here, read from its bank in the next cycle and
+// registered again, and reaches the partition KV_READ_LATENCY cycles after it
+// was driven. Query parts from kv_input take the K port in every cycle that
+// carries no K word.
+module kv_crossbar
+  import attn_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // slot timing
+  output logic [3:0] tdm_start,
+  output logic write_ahead,
+  output logic reads_idle,
+
+  // partition requests
+  input  logic [3:0] k_req,
+  input  logic [3:0][7:0] k_addr,
+  input  logic [3:0] v_req,
+  input  logic [3:0][7:0] v_addr,
+
+  // banks
+  output logic [7:0] bank_read,
+  output logic [7:0][7:0] bank_addr,
+  input  logic [7:0][127:0] bank_data,
+
+  // query parts
+  input  logic [3:0] q_send,
+  input  logic [3:0] q_slot,
+  input  logic [5:0] q_addr,
+  input  logic q_part,
+  input  logic [127:0] q_data,
+  output logic [3:0] q_free,
+
+  // partition read words
+  output logic [3:0] kw_kvalid,
+  output logic [3:0] kw_qvalid,
+  output logic [3:0] kw_qslot,
+  output logic [3:0][5:0] kw_qaddr,
+  output logic [3:0] kw_qpart,
+  output logic [3:0][127:0] kw_data,
+  output logic [3:0] vw_valid,
+  output logic [3:0][127:0] vw_data
+);
+
+  localparam int FRAME_CYCLES = FRAME_SLOTS * SLOT_CYCLES;
+  localparam int CYCLE_BITS = $clog2(FRAME_CYCLES);
+  localparam int PHASE_BITS = $clog2(SLOT_CYCLES);
+
+  // frame counter
+  logic [CYCLE_BITS-1:0] frame_cycle;
+  logic [PHASE_BITS-1:0] phase_ahead;
+  logic [1:0] key_turn;
+  logic [1:0] value_turn;
+  logic read_cycle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_cycle <= '0;
+      tdm_start <= 4'b0000;
+    end else begin
+      frame_cycle <= frame_cycle + CYCLE_BITS'(1);
+      tdm_start <= {4{frame_cycle == CYCLE_BITS'(FRAME_CYCLES - 1)}};
+    end
+  end
+
+  // The bank is read in the cycle after the slot's first cycle, and every
+  // other cycle of the slot is left to writes. K banks turn every slot and V
+  // banks every 16 slots.
+  assign key_turn = frame_cycle[PHASE_BITS +: 2];
+  assign value_turn = frame_cycle[PHASE_BITS + 4 +: 2];
+  assign read_cycle = frame_cycle[PHASE_BITS-1:0] == PHASE_BITS'(1);
+  assign phase_ahead = frame_cycle[PHASE_BITS-1:0] + PHASE_BITS'(2);
+  assign write_ahead = phase_ahead != PHASE_BITS'(1);
+
+  // requests at the bank end
+  logic [3:0] k_req_q;
+  logic [3:0][7:0] k_addr_q;
+  logic [3:0] v_req_q;
+  logic [3:0][7:0] v_addr_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      k_req_q <= 4'b0000;
+      v_req_q <= 4'b0000;
+    end else begin
+      k_req_q <= k_req;
+      v_req_q <= v_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    k_addr_q <= k_addr;
+    v_addr_q <= v_addr;
+  end
+
+  // bank selection
+  for (genvar bank = 0; bank < 4; bank++) begin : g_select
+    logic [1:0] key_owner;
+    logic [1:0] value_owner;
+
+    assign key_owner = 2'(bank) - key_turn;
+    assign value_owner = 2'(bank) - value_turn;
+    assign bank_read[bank] = read_cycle & k_req_q[key_owner];
+    assign bank_addr[bank] = k_addr_q[key_owner];
+    assign bank_read[bank + 4] = read_cycle & v_req_q[value_owner];
+    assign bank_addr[bank + 4] = v_addr_q[value_owner];
+  end
+
+  // words in flight
+  logic [3:0] key_read;
+  logic [3:0] value_read;
+  logic [3:0] key_turn_select;
+  logic [3:0] value_turn_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_read <= 4'b0000;
+      value_read <= 4'b0000;
+    end else begin
+      key_read <= {4{read_cycle}} & k_req_q;
+      value_read <= {4{read_cycle}} & v_req_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    key_turn_select <= 4'b0001 << key_turn;
+    value_turn_select <= 4'b0001 << value_turn;
+  end
+
+  assign q_free = ~key_read;
+  assign reads_idle = ~(|k_req_q | |v_req_q | |key_read | |value_read);
+
+  // Partition p gets K bank (turn + p) mod 4, so the four words only rotate.
+  // The turn is registered one-hot, which keeps each word an AND-OR of four.
+  logic [3:0][127:0] key_words;
+  logic [3:0][127:0] value_words;
+
+  always_comb begin
+    key_words = '0;
+    value_words = '0;
+    for (int part = 0; part < 4; part++) begin
+      for (int turn = 0; turn < 4; turn++) begin
+        key_words[part] = key_words[part] | ({128{key_turn_select[turn]}} & bank_data[(turn + part) % 4]);
+        value_words[part] = value_words[part] | ({128{value_turn_select[turn]}} & bank_data[4 + (turn + part) % 4]);
+      end
+    end
+  end
+
+  // return registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kw_kvalid <= 4'b0000;
+      kw_qvalid <= 4'b0000;
+      vw_valid <= 4'b0000;
+    end else begin
+      kw_kvalid <= key_read;
+      kw_qvalid <= q_send;
+      vw_valid <= value_read;
+    end
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : g_return
+    always_ff @(posedge clk) begin
+      kw_data[part] <= key_read[part] ? key_words[part] : q_data;
+      kw_qaddr[part] <= q_addr;
+      vw_data[part] <= value_words[part];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    kw_qslot <= q_slot;
+    kw_qpart <= {4{q_part}};
+  end
+
+endmodule
