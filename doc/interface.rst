@@ -94,19 +94,23 @@ Every K/V beat taken on ``in_`` leaves on ``fwd_`` unchanged and in order.
 Header and Q beats are not forwarded. A beat taken at edge ``E`` while the
 east buffer is empty is offered from edge ``E + 4`` and, with ``fwd_ready``
 high, taken at edge ``E + 5``. Once ``fwd_valid`` has been high with
-``fwd_ready`` low, ``in_`` takes no K/V beat until the east buffer and the
-forward registers are empty. The chip's tile wrapper merges this stream with
+``fwd_ready`` low, ``in_`` takes at most two more K/V beats in the next four
+cycles and then none until the east buffer and the forward registers are
+empty. The chip's tile wrapper merges this stream with
 the next tile's own header and Q; that merge is outside the tile.
 
 Result stream
 -------------
 
-Every row ``q < L`` of a segment leaves once, as 8 consecutive beats 0 to 7.
+Every row ``q < L`` of a segment leaves once, as 8 beats 0 to 7 in order.
 Beat ``b`` carries elements ``8b`` to ``8b + 7``, element ``8b + e`` at bits
-``32e + 31 : 32e``. Rows of different blocks leave in a free order. Rows of
-one query block that a single partition finishes leave in ascending order.
-``out_last`` marks beat 7 of the last row of a segment to leave. All rows of a
-segment leave before any row of the next. The values are defined bit for bit
+``32e + 31 : 32e``, and every beat carries its row, its beat index and the
+row's log-sum-exp. Beats of different rows may interleave, because the four
+partitions drain at the same time and each beat names its row. Rows of
+different blocks leave in a free order. Rows of one query block that a single
+partition finishes leave in ascending order. ``out_last`` marks the last beat
+of a segment to leave. All beats of a segment leave before any beat of the
+next. The values are defined bit for bit
 in the specification, Arithmetic and Attention per row.
 
 Two split halves of one row may reach the merge unit in either order or in
@@ -188,7 +192,7 @@ port              dir   width description
                               after its request
 ``kw_qvalid``     in    1     ``kw_data`` holds half of a query word
 ``kw_qslot``      in    1     query slot of that word
-``kw_qaddr``      in    6     word address: local token times 2 plus dimension half
+``kw_qaddr``      in    6     word address ``{qsel, token[3:0], half}``
 ``kw_qpart``      in    1     bits 127:0 (0) or 255:128 (1) of the word
 ``kw_data``       in    128
 ``vw_valid``      in    1     ``vw_data`` holds a V word
