@@ -1,0 +1,338 @@
+// Packs the partitions' result beats onto out_ and feeds split halves to the
+// join. Each partition pairs beats 2b and 2b + 1 in three beat registers (two
+// even, one odd), which lets res_ready be a flop without slowing the partition.
+// One complete pair moves a cycle, round robin over the partitions, and a
+// final pair goes to out_ as beat b, a half pair into the partial SRAM. A
+// joined beat has priority, and beats of the next segment wait for out_last.
+module softmax_merge (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic port_rst_n,
+  input  logic [3:0] res_valid,
+  output logic [3:0] res_ready,
+  input  logic [3:0][127:0] res_data,
+  input  logic [3:0][7:0] res_row,
+  input  logic [3:0][3:0] res_beat,
+  input  logic [3:0][1:0] res_kind,
+  input  logic [3:0] res_seg,
+  input  logic [3:0][63:0] res_stat,
+  input  logic [1:0][8:0] seg_rows,
+  output logic out_valid,
+  input  logic out_ready,
+  output logic [255:0] out_data,
+  output logic [7:0] out_row,
+  output logic [2:0] out_beat,
+  output logic [31:0] out_lse,
+  output logic out_last,
+  output logic segment_done
+);
+
+  import attn_pkg::*;
+
+  // pairing registers
+  logic [3:0] pair_valid;
+  logic [3:0] pair_pop;
+  logic [3:0][1:0][127:0] pair_even;
+  logic [3:0][127:0] pair_odd;
+  logic [3:0] pair_read;
+  logic [3:0][7:0] pair_row;
+  logic [3:0][2:0] pair_word;
+  logic [3:0][1:0] pair_kind;
+  logic [3:0] pair_seg;
+  logic [3:0][31:0] pair_stat;
+
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    logic take;
+    logic take_even;
+    logic take_odd;
+    logic even_write;
+    logic even_read;
+    logic [1:0] even_full;
+    logic [1:0] even_full_next;
+    logic odd_full;
+
+    assign take = res_valid[p] && res_ready[p];
+    assign take_even = take && !res_beat[p][0];
+    assign take_odd = take && res_beat[p][0];
+
+    // Even beats alternate between two registers, so the next even beat has
+    // a place while the pair waits. Both are full only behind a full pair,
+    // which is when res_ready must be low.
+    always_comb begin
+      even_full_next = even_full;
+      if (pair_pop[p]) begin
+        even_full_next[even_read] = 1'b0;
+      end
+      if (take_even) begin
+        even_full_next[even_write] = 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        even_write <= 1'b0;
+        even_read <= 1'b0;
+        even_full <= 2'b00;
+        odd_full <= 1'b0;
+        res_ready[p] <= 1'b0;
+      end else begin
+        even_full <= even_full_next;
+        if (take_even) begin
+          even_write <= !even_write;
+        end
+        if (pair_pop[p]) begin
+          even_read <= !even_read;
+          odd_full <= 1'b0;
+        end else if (take_odd) begin
+          odd_full <= 1'b1;
+        end
+        res_ready[p] <= even_full_next != 2'b11;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take_even) begin
+        pair_even[p][even_write] <= res_data[p];
+      end
+      if (take_odd) begin
+        pair_odd[p] <= res_data[p];
+      end
+    end
+
+    // The row fields are the same on every beat of a row, so they are taken
+    // with the odd beat and need one copy only. A pair keeps half of res_stat:
+    // the lse of a final row, and m with word 0 and l with word 1 of a half.
+    always_ff @(posedge clk) begin
+      if (take_odd) begin
+        pair_row[p] <= res_row[p];
+        pair_word[p] <= res_beat[p][3:1];
+        pair_kind[p] <= res_kind[p];
+        pair_seg[p] <= res_seg[p];
+        if (res_kind[p] != RES_FINAL && res_beat[p][3:1] == 3'd1) begin
+          pair_stat[p] <= res_stat[p][63:32];
+        end else begin
+          pair_stat[p] <= res_stat[p][31:0];
+        end
+      end
+    end
+
+    assign pair_valid[p] = even_full[even_read] && odd_full;
+    assign pair_read[p] = even_read;
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!take_odd || (even_full[even_read] && !odd_full));
+        assert (!take_even || !even_full[even_read] || odd_full);
+      end
+    end
+  end
+
+  // segment order
+  logic seg_known;
+  logic current_seg;
+  logic first_seg;
+  logic [11:0] beats_counted;
+  logic beat_pending;
+  logic segment_closing;
+  logic last_beat;
+
+  // After a reset the first pair to appear sets the parity, so the unit does
+  // not depend on the parity the scheduler starts with.
+  always_comb begin
+    first_seg = pair_seg[0];
+    for (int p = 3; p >= 0; p--) begin
+      if (pair_valid[p]) begin
+        first_seg = pair_seg[p];
+      end
+    end
+  end
+
+  // The beat count runs a cycle behind out_, which keeps the grant and
+  // out_ready off its adder. A segment always has at least 8 beats, so the
+  // beat after out_last is never the last one.
+  always_comb begin
+    if (segment_closing) begin
+      last_beat = 1'b0;
+    end else if (beat_pending) begin
+      last_beat = beats_counted == {seg_rows[current_seg] - 9'd1, 3'd6};
+    end else begin
+      last_beat = beats_counted == {seg_rows[current_seg] - 9'd1, 3'd7};
+    end
+  end
+
+  // split rows
+  logic store_valid;
+  logic store_blocked;
+  logic [1:0][15:0] slot_full;
+  logic [1:0] half_pending;
+  logic [3:0] half_pending_slot;
+  logic join_valid;
+  logic join_taken;
+  logic [255:0] join_data;
+  logic [7:0] join_row;
+  logic [2:0] join_beat;
+  logic [31:0] join_lse;
+
+  // selected pair
+  logic [255:0] select_data;
+  logic [7:0] select_row;
+  logic [2:0] select_word;
+  logic [31:0] select_stat;
+  logic select_high;
+
+  split_row_join u_join (
+    .clk(clk),
+    .rst_n(rst_n),
+    .store_valid(store_valid),
+    .store_high(select_high),
+    .store_row(select_row),
+    .store_word(select_word),
+    .store_data(select_data),
+    .store_stat(select_stat),
+    .store_blocked(store_blocked),
+    .slot_full(slot_full),
+    .half_pending(half_pending),
+    .half_pending_slot(half_pending_slot),
+    .beat_valid(join_valid),
+    .beat_taken(join_taken),
+    .beat_data(join_data),
+    .beat_row(join_row),
+    .beat_index(join_beat),
+    .beat_lse(join_lse)
+  );
+
+  // candidates
+  // The out_valid flop leaves reset a cycle after the logic. Nothing is sent
+  // until it can show the beat.
+  logic out_load;
+  logic [3:0] is_final;
+  logic [3:0] candidate;
+  logic [3:0] slot_taken;
+
+  assign out_load = port_rst_n && (!out_valid || out_ready);
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      is_final[p] = pair_kind[p] == RES_FINAL;
+      candidate[p] = pair_valid[p] && seg_known && pair_seg[p] == current_seg;
+      slot_taken[p] = slot_full[pair_kind[p] == RES_HIGH][pair_row[p][3:0]]
+                      || (half_pending[pair_kind[p] == RES_HIGH] && half_pending_slot == pair_row[p][3:0]);
+      if (!is_final[p]) begin
+        candidate[p] = candidate[p] && !store_blocked && (pair_word[p] != 3'd0 || !slot_taken[p]);
+      end
+    end
+  end
+
+  // round robin
+  // The choice ignores out_ready, which arrives late, and out_ready only
+  // decides whether the chosen beat moves. A joined beat always comes first.
+  logic [1:0] last_part;
+  logic [3:0] grant;
+  logic sending;
+
+  always_comb begin
+    grant = 4'd0;
+    for (int offset = 4; offset >= 1; offset--) begin
+      if (candidate[(int'(last_part) + offset) % 4]) begin
+        grant = 4'd0;
+        grant[(int'(last_part) + offset) % 4] = 1'b1;
+      end
+    end
+    if (join_valid) begin
+      grant = 4'd0;
+    end
+  end
+
+  assign pair_pop = grant & (~is_final | {4{out_load}});
+  assign store_valid = (grant & ~is_final) != 4'd0;
+  assign sending = out_load && (join_valid || (grant & is_final) != 4'd0);
+  assign join_taken = out_load && join_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_part <= 2'd0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (pair_pop[p]) begin
+          last_part <= 2'(p);
+        end
+      end
+    end
+  end
+
+  // source select
+  always_comb begin
+    select_data = {256{join_valid}} & join_data;
+    select_row = {8{join_valid}} & join_row;
+    select_word = {3{join_valid}} & join_beat;
+    select_stat = {32{join_valid}} & join_lse;
+    select_high = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      select_data |= {{128{grant[p]}} & pair_odd[p],
+                      {128{grant[p] && !pair_read[p]}} & pair_even[p][0] | {128{grant[p] && pair_read[p]}} & pair_even[p][1]};
+      select_row |= {8{grant[p]}} & pair_row[p];
+      select_word |= {3{grant[p]}} & pair_word[p];
+      select_stat |= {32{grant[p]}} & pair_stat[p];
+      select_high |= grant[p] && pair_kind[p] == RES_HIGH;
+    end
+  end
+
+  // segment count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seg_known <= 1'b0;
+      current_seg <= 1'b0;
+      beats_counted <= 12'd0;
+      beat_pending <= 1'b0;
+      segment_closing <= 1'b0;
+    end else begin
+      if (!seg_known && pair_valid != 4'd0) begin
+        seg_known <= 1'b1;
+        current_seg <= first_seg;
+      end
+
+      if (sending && last_beat) begin
+        current_seg <= !current_seg;
+      end
+
+      beat_pending <= sending;
+      segment_closing <= sending && last_beat;
+      if (segment_closing) begin
+        beats_counted <= 12'd0;
+      end else begin
+        beats_counted <= beats_counted + 12'(beat_pending);
+      end
+    end
+  end
+
+  // out_ registers
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= sending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+      segment_done <= 1'b0;
+    end else begin
+      if (out_load) begin
+        out_last <= sending && last_beat;
+      end
+      segment_done <= out_valid && out_ready && out_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sending) begin
+      out_data <= select_data;
+      out_row <= select_row;
+      out_beat <= select_word;
+      out_lse <= select_stat;
+    end
+  end
+
+endmodule
