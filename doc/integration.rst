@@ -1,0 +1,60 @@
+Integration notes
+=================
+
+These notes are for the chip team that places 64 tiles and wires them to the
+NoC, the HBM controller and each other. The ports and their protocols are in
+the interface description, and the timing budgets in the specification, Port
+budgets.
+
+Placement and pins
+------------------
+
+The tile is about 525 um wide (east-west) and 277 um tall in the base outline,
+and 12% shorter in revision B, which gives the strip along the north edge to
+the HBM controller. ``in_`` pins are on the west edge, ``out_`` and ``fwd_``
+on the east edge, and the APB, clock, reset and scan pins on the north edge.
+The south edge has no pins. West and east pins lie in the lower 88% of their
+edges and keep their coordinates from the south-west corner in both
+revisions, so a tile's east pins line up with the next tile's west pins when
+two tiles abut. North pins keep their order.
+
+Signal routing inside the tile uses M1 to M7. M8 and M9 carry the tile's
+power grid, which the chip grid feeds at its bumps.
+
+Forward stream
+--------------
+
+``fwd_`` carries every K/V beat taken on ``in_``, unchanged and in order, and
+nothing else. It is not a segment on its own: the next tile needs a header and
+its own Q first. The chip's tile wrapper builds the next tile's input stream
+from that tile's header and Q, followed by this forward. A beat taken on
+``in_`` while the east buffer is empty is offered on ``fwd_`` four edges later
+and taken at the fifth when ``fwd_ready`` is high. Holding ``fwd_ready`` low
+stalls the west stream's K/V beats within four cycles.
+
+Abutted timing
+--------------
+
+A tile's outputs to its east neighbour come straight from flops at the east
+pins, and its ``in_`` inputs go straight into flops at the west pins. Both
+ends are registered because a tile driven to its 320 ps output budget into a
+neighbour at its 410 ps input budget would need 1.034 ns against the 0.882 ns
+left after uncertainty. The measured clock-to-pin and pin-to-register times
+come from the first full sign-off timing run and are not yet available.
+
+Clocks and resets
+-----------------
+
+``clk`` is the HBM controller's 1.1 GHz clock, so K/V beats arrive without a
+crossing. ``apb_clk`` (100 MHz) is asynchronous to it. Both clocks must run
+while either reset is asserted. Each reset is synchronised inside the tile, so
+the reset pins may be driven from any clock domain. The minimum reset lengths
+and the effect of resetting one domain alone are in the specification, Clocks
+and resets.
+
+Test
+----
+
+``scan_mode`` is held high through scan test, and ``scan_en`` selects shift.
+Shift runs both clocks at 200 MHz. Chains 0 to 3 are clocked by ``clk`` and
+chain 4 by ``apb_clk``. No chain crosses a clock domain.
