@@ -162,7 +162,7 @@ Each reset, its minimum length and what a reset of one domain alone does are
 given in the specification, Clocks and resets. In short: ``in_ready``,
 ``out_valid`` and ``fwd_valid`` fall at the second ``clk`` edge that samples
 ``rst_n`` low, before the logic behind them is cleared, and rise no earlier
-than the fourth edge after release. ``apb_pready`` follows ``apb_rst_n`` the
+than the fifth edge after release. ``apb_pready`` follows ``apb_rst_n`` the
 same way in its own domain.
 
 Partition ports

@@ -8,8 +8,9 @@ package fp_pkg;
   parameter int EXP2_LATENCY = 3;
   parameter int LOG2_LATENCY = 4;
 
-  // fp32_recip, start cycle to done cycle
+  // iterative units, start cycle to done cycle
   parameter int RECIP_CYCLES = 15;
+  parameter int MUL_SERIAL_CYCLES = 25;
 
   parameter logic [31:0] FP32_MAX_FINITE = 32'h7F7F_FFFF;
 

@@ -11,6 +11,7 @@ module reset_sync (
   logic sampled_n;
   logic logic_stage_n;
   logic partition_stage_n;
+  logic partition_pin_n;
 
   sync_2ff u_sync (
     .clk(clk),
@@ -21,11 +22,13 @@ module reset_sync (
   always_ff @(posedge clk) begin
     logic_stage_n <= sampled_n;
     partition_stage_n <= logic_stage_n;
+    partition_pin_n <= partition_stage_n;
   end
 
   // Ports stay closed until every stage has left reset, so a port never
-  // takes a transfer while the logic behind it is still cleared.
-  assign port_n = scan_mode ? pin_n : (sampled_n & logic_stage_n & partition_stage_n);
+  // takes a transfer while the logic behind it is still cleared. The last
+  // stage copies the register at the partitions' reset pin.
+  assign port_n = scan_mode ? pin_n : (sampled_n & logic_stage_n & partition_stage_n & partition_pin_n);
   assign logic_n = scan_mode ? pin_n : logic_stage_n;
   assign partition_n = scan_mode ? pin_n : partition_stage_n;
 

@@ -455,9 +455,12 @@ module tile_scheduler
   end
 
   // round-robin grant
+  // One serial multiplier forms sqk, so a grant waits until the product of
+  // the previous command is in its command register.
   logic [1:0] next_turn;
   logic [1:0] grant_part;
   logic grant_any;
+  logic sqk_pending;
 
   always_comb begin
     logic [1:0] index;
@@ -466,7 +469,7 @@ module tile_scheduler
     grant_any = 1'b0;
     for (int offset = 0; offset < 4; offset++) begin
       index = next_turn + 2'(offset);
-      if (!grant_any && want[index] && !busy[index]) begin
+      if (!grant_any && !sqk_pending && want[index] && !busy[index]) begin
         grant[index] = 1'b1;
         grant_part = index;
         grant_any = 1'b1;
@@ -483,28 +486,28 @@ module tile_scheduler
   assign key_scales = scales[31:16];
   assign value_scales = scales[47:32];
 
-  localparam int MUL_STAGES = fp_pkg::MUL_LATENCY + 1;
-
   logic pick_valid;
   logic [1:0] pick_part;
-  logic [31:0] operand_a;
-  logic [31:0] operand_b;
+  logic sqk_busy;
+  logic sqk_done;
   logic [31:0] product;
-  logic [MUL_STAGES-1:0] multiply_valid;
-  logic [1:0] multiply_part [0:MUL_STAGES-1];
   logic [3:0] transfer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_turn <= 2'd0;
       pick_valid <= 1'b0;
-      multiply_valid <= '0;
+      sqk_pending <= 1'b0;
     end else begin
       if (grant_any) begin
         next_turn <= grant_part + 2'd1;
       end
       pick_valid <= grant_any;
-      multiply_valid <= {multiply_valid[MUL_STAGES-2:0], pick_valid};
+      if (grant_any) begin
+        sqk_pending <= 1'b1;
+      end else if (sqk_done) begin
+        sqk_pending <= 1'b0;
+      end
     end
   end
 
@@ -529,25 +532,32 @@ module tile_scheduler
     end
   end
 
+  // The part index is kept until the product is done.
   always_ff @(posedge clk) begin
     pick <= candidate[grant_part];
     pick_query <= 16'd1 << candidate[grant_part].qblock;
     pick_key <= 16'd1 << candidate[grant_part].kblock;
-    pick_part <= grant_part;
-    operand_a <= query_scale;
-    operand_b <= key_scale;
-    multiply_part[0] <= pick_part;
-    for (int stage = 1; stage < MUL_STAGES; stage++) begin
-      multiply_part[stage] <= multiply_part[stage - 1];
+    if (grant_any) begin
+      pick_part <= grant_part;
     end
   end
 
-  fp32_mul u_sqk (
+  fp32_mul_serial u_sqk (
     .clk(clk),
-    .a(operand_a),
-    .b(operand_b),
+    .rst_n(rst_n),
+    .start(pick_valid),
+    .a(query_scale),
+    .b(key_scale),
+    .busy(sqk_busy),
+    .done(sqk_done),
     .y(product)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst_n && pick_valid) begin
+      assert (!sqk_busy);
+    end
+  end
 
   // command fields, shared by the four command registers
   cmd_t built;
@@ -580,7 +590,7 @@ module tile_scheduler
     logic [31:0] sqk;
 
     assign fill = pick_valid & (pick_part == 2'(part));
-    assign finish = multiply_valid[MUL_STAGES-1] & (multiply_part[MUL_STAGES-1] == 2'(part));
+    assign finish = sqk_done & (pick_part == 2'(part));
 
     clock_gate u_fill_gate (
       .clk(clk),

@@ -74,6 +74,22 @@ module fp_tb;
     .y(recip_y)
   );
 
+  logic mul_serial_start;
+  logic mul_serial_busy;
+  logic mul_serial_done;
+  logic [31:0] mul_serial_y;
+
+  fp32_mul_serial u_mul_serial (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(mul_serial_start),
+    .a(operand_a[31:0]),
+    .b(operand_b),
+    .busy(mul_serial_busy),
+    .done(mul_serial_done),
+    .y(mul_serial_y)
+  );
+
   // vector files
   string cases;
   int passed;
@@ -190,29 +206,46 @@ module fp_tb;
     report(name);
   endtask
 
-  // Each start waits for done, and the cycle count must match RECIP_CYCLES.
-  task automatic run_recip(input string name);
+  // Each start waits for done, and the cycle count must match the unit's
+  // constant in fp_pkg. Operands are unknown after the start cycle.
+  localparam int UNIT_RECIP = 0;
+  localparam int UNIT_MUL_SERIAL = 1;
+
+  task automatic run_iterative(input string name, input int unit);
     int cycles;
-    load(name, 2);
+    int expected_cycles;
+    logic finished;
+    logic [31:0] result;
+    string label;
+    label = unit == UNIT_RECIP ? name : {name, " serial"};
+    load(name, unit == UNIT_RECIP ? 2 : 3);
+    expected_cycles = unit == UNIT_RECIP ? fp_pkg::RECIP_CYCLES : fp_pkg::MUL_SERIAL_CYCLES;
     for (int index = 0; index < first.size(); index++) begin
       @(negedge clk);
       operand_a = first[index];
-      recip_start = 1'b1;
+      operand_b = second[index][31:0];
+      recip_start = unit == UNIT_RECIP;
+      mul_serial_start = unit == UNIT_MUL_SERIAL;
       @(negedge clk);
       recip_start = 1'b0;
+      mul_serial_start = 1'b0;
       operand_a = 64'hx;
+      operand_b = 32'hx;
       cycles = 1;
-      while (!recip_done && cycles < 40) begin
+      finished = unit == UNIT_RECIP ? recip_done : mul_serial_done;
+      while (!finished && cycles < 40) begin
         @(negedge clk);
         cycles++;
+        finished = unit == UNIT_RECIP ? recip_done : mul_serial_done;
       end
-      check(name, index, recip_y, third[index]);
-      if (cycles != fp_pkg::RECIP_CYCLES) begin
-        $display("%s: vector %0d took %0d cycles", name, index, cycles);
+      result = unit == UNIT_RECIP ? recip_y : mul_serial_y;
+      check(label, index, {32'd0, result}, third[index]);
+      if (cycles != expected_cycles) begin
+        $display("%s: vector %0d took %0d cycles", label, index, cycles);
         op_failed++;
       end
     end
-    report(name);
+    report(label);
   endtask
 
   // package functions
@@ -252,6 +285,7 @@ module fp_tb;
     operand_a = 64'd0;
     operand_b = 32'd0;
     recip_start = 1'b0;
+    mul_serial_start = 1'b0;
     rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -267,7 +301,8 @@ module fp_tb;
     run_pipelined("fx_26_24.txt", UNIT_FX, 3, fp_pkg::CVT_LATENCY);
     run_pipelined("fx_40_150.txt", UNIT_FX, 4, fp_pkg::CVT_LATENCY);
     run_pipelined("fx_64_m70.txt", UNIT_FX, 5, fp_pkg::CVT_LATENCY);
-    run_recip("recip.txt");
+    run_iterative("recip.txt", UNIT_RECIP);
+    run_iterative("mul.txt", UNIT_MUL_SERIAL);
     run_functions();
 
     $display("%0d passed, %0d failed", passed, failed);
