@@ -44,7 +44,8 @@ port                  dir   width description
 ===================== ===== ===== ===========================================================
 
 Every stream transfers a beat at a rising ``clk`` edge where valid and ready
-are both high. A valid beat is held, unchanged, until it is taken. ``in_ready``
+are both high. A valid beat is held, unchanged, until it is taken. Data
+outputs are undefined while their valid is low. ``in_ready``
 may fall without a transfer. ``in_`` pins lie on the west edge, ``out_`` and
 ``fwd_`` on the east edge, and the APB, clocks, resets and scan on the north
 edge.
@@ -141,9 +142,20 @@ address name                   access reset        description
 0x18    ``KV_BEATS``           RO     0            K/V beats taken on ``in_``, modulo ``2^32``
 ======= ====================== ====== ============ ====================================================
 
+``CTRL`` bits 31 to 2 read 0 and ignore writes. ``BUSY`` is 1 from the edge
+that takes a header until the last beat of that segment (or of any later
+accepted segment) has left on ``out_``. ``CLEAR`` sets ``INTERVAL`` to 0, and
+the next segment end loads the cycles since the previous one. After a core
+reset ``INTERVAL`` stays 0 until two segments have ended. While ``ENABLE`` is 0
+no header beat is taken, so bad header beats are neither taken nor counted.
+
 The core publishes ``BUSY``, ``HEADER_ERROR`` and the four counters to the APB
 domain through a request and acknowledge handshake. A read returns the last
-published values, which are at most 12 ``apb_clk`` cycles old. A write of
+published values, which are at most 12 ``apb_clk`` cycles old in steady
+operation and current again within 24 ``apb_clk`` cycles after an APB reset.
+``CORE_RESET`` is the core logic's reset state through a synchroniser and one
+register, so it follows the core reset within 3 ``apb_clk`` cycles, and a core
+reset shorter than 2 ``apb_clk`` cycles may not be seen. A write of
 ``ENABLE = 0`` stops the tile taking the next header; a segment in progress
 completes. ``CLEAR`` reaches the core within 4 ``clk`` cycles plus 3
 ``apb_clk`` cycles of the write.
@@ -163,7 +175,9 @@ given in the specification, Clocks and resets. In short: ``in_ready``,
 ``out_valid`` and ``fwd_valid`` fall at the second ``clk`` edge that samples
 ``rst_n`` low, before the logic behind them is cleared, and rise no earlier
 than the fifth edge after release. ``apb_pready`` follows ``apb_rst_n`` the
-same way in its own domain.
+same way in its own domain. An APB access whose setup phase begins before
+``apb_pready`` has left reset completes at the fifth ``apb_clk`` edge after
+release or later.
 
 Partition ports
 ---------------

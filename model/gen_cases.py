@@ -36,6 +36,11 @@ SPLIT_ORDER = {None: 0, "low": 1, "high": 2, "same": 3}
 class SegmentSpec:
     length: int
     starts: list = field(default_factory=list)
+    scales: dict = field(default_factory=dict)
+
+
+# infinity, NaN, a denormal and minus infinity as block scales
+ODD_SCALES = {("q", 0): 0x7F800000, ("k", 1): 0x7FC00000, ("v", 0): 0x00000001, ("v", 2): 0xFF800000}
 
 
 @dataclass
@@ -49,7 +54,7 @@ class Run:
 
 RUNS = [
     Run("workload", [SegmentSpec(256)] * 3),
-    Run("ragged", [SegmentSpec(length) for length in (1, 10, 16, 17)]),
+    Run("ragged", [SegmentSpec(length) for length in (1, 10, 16, 17)] + [SegmentSpec(40, scales=ODD_SCALES)]),
     Run("ragged_long", [SegmentSpec(length) for length in (200, 240, 255)]),
     Run("packed", [
         SegmentSpec(256, [18, 24, 96, 120]),
@@ -62,6 +67,7 @@ RUNS = [
         SegmentSpec(140, [128]),
         SegmentSpec(140, [64]),
         SegmentSpec(140, [16]),
+        SegmentSpec(140, [70]),
     ], option="split"),
     Run("back_to_back", [SegmentSpec(length) for length in (256, 17, 17, 17)]),
     Run("backpressure", [SegmentSpec(64)] * 2),
@@ -123,12 +129,19 @@ def make_segment(rng, spec, poison):
     if rng.random() < 0.5 and not poison:
         starts |= 1
     q_scales = math.log2(math.e) / 8 * rng.uniform(0.5, 2.0, 16)
+    scales = {
+        "q": fp32_bits(q_scales),
+        "k": fp32_bits(rng.uniform(0.25, 4.0, 16)),
+        "v": fp32_bits(rng.uniform(0.25, 4.0, 16)),
+    }
+    for (kind, block), bits in spec.scales.items():
+        scales[kind][block] = bits
     return attention.Segment(
         length=spec.length,
         starts=starts,
-        q_scales=fp32_bits(q_scales),
-        k_scales=fp32_bits(rng.uniform(0.25, 4.0, 16)),
-        v_scales=fp32_bits(rng.uniform(0.25, 4.0, 16)),
+        q_scales=scales["q"],
+        k_scales=scales["k"],
+        v_scales=scales["v"],
         q=q,
         k=k,
         v=v,

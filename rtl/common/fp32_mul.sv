@@ -38,22 +38,25 @@ module fp32_mul (
   assign b_max = b[30:23] == 8'hFF;
 
   // partial products and carry-save tree
-  logic [47:0] tree [0:LEVELS][0:23];
+  // one array per tree level, so a simulator tracks the levels apart
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_tree
+    logic [47:0] rows [0:23];
+  end
 
   for (genvar row = 0; row < 24; row++) begin : g_partial
-    assign tree[0][row] = b_mant[row] ? {24'd0, a_mant} << row : 48'd0;
+    assign g_tree[0].rows[row] = b_mant[row] ? {24'd0, a_mant} << row : 48'd0;
   end
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int GROUPS = tree_rows(level) / 3;
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_csa
-      assign tree[level + 1][2 * group] = tree[level][3 * group] ^ tree[level][3 * group + 1] ^ tree[level][3 * group + 2];
-      assign tree[level + 1][2 * group + 1] = {(tree[level][3 * group][46:0] & tree[level][3 * group + 1][46:0]) | (tree[level][3 * group][46:0] & tree[level][3 * group + 2][46:0]) | (tree[level][3 * group + 1][46:0] & tree[level][3 * group + 2][46:0]), 1'b0};
+      assign g_tree[level + 1].rows[2 * group] = g_tree[level].rows[3 * group] ^ g_tree[level].rows[3 * group + 1] ^ g_tree[level].rows[3 * group + 2];
+      assign g_tree[level + 1].rows[2 * group + 1] = {(g_tree[level].rows[3 * group][46:0] & g_tree[level].rows[3 * group + 1][46:0]) | (g_tree[level].rows[3 * group][46:0] & g_tree[level].rows[3 * group + 2][46:0]) | (g_tree[level].rows[3 * group + 1][46:0] & g_tree[level].rows[3 * group + 2][46:0]), 1'b0};
     end
 
     for (genvar row = 3 * GROUPS; row < tree_rows(level); row++) begin : g_pass
-      assign tree[level + 1][row - GROUPS] = tree[level][row];
+      assign g_tree[level + 1].rows[row - GROUPS] = g_tree[level].rows[row];
     end
   end
 
@@ -61,7 +64,7 @@ module fp32_mul (
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 4; row++) begin
-      held[row] <= tree[LEVELS][row];
+      held[row] <= g_tree[LEVELS].rows[row];
     end
   end
 

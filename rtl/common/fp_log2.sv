@@ -53,25 +53,28 @@ module fp_log2 (
   endfunction
 
 
-  logic [45:0] tree [0:LEVELS][0:16];
+  // one array per tree level, so a simulator tracks the levels apart
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_tree
+    logic [45:0] rows [0:16];
+  end
 
-  assign tree[0][0] = {s1_exp, s1_level, 15'd0};
-  assign tree[0][1] = 46'h4000;
+  assign g_tree[0].rows[0] = {s1_exp, s1_level, 15'd0};
+  assign g_tree[0].rows[1] = 46'h4000;
 
   for (genvar row = 0; row < 15; row++) begin : g_partial
-    assign tree[0][row + 2] = s1_fraction[row] ? {29'd0, s1_step} << row : 46'd0;
+    assign g_tree[0].rows[row + 2] = s1_fraction[row] ? {29'd0, s1_step} << row : 46'd0;
   end
 
   for (genvar tree_level = 0; tree_level < LEVELS; tree_level++) begin : g_level
     localparam int GROUPS = tree_rows(tree_level) / 3;
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_csa
-      assign tree[tree_level + 1][2 * group] = tree[tree_level][3 * group] ^ tree[tree_level][3 * group + 1] ^ tree[tree_level][3 * group + 2];
-      assign tree[tree_level + 1][2 * group + 1] = {(tree[tree_level][3 * group][44:0] & tree[tree_level][3 * group + 1][44:0]) | (tree[tree_level][3 * group][44:0] & tree[tree_level][3 * group + 2][44:0]) | (tree[tree_level][3 * group + 1][44:0] & tree[tree_level][3 * group + 2][44:0]), 1'b0};
+      assign g_tree[tree_level + 1].rows[2 * group] = g_tree[tree_level].rows[3 * group] ^ g_tree[tree_level].rows[3 * group + 1] ^ g_tree[tree_level].rows[3 * group + 2];
+      assign g_tree[tree_level + 1].rows[2 * group + 1] = {(g_tree[tree_level].rows[3 * group][44:0] & g_tree[tree_level].rows[3 * group + 1][44:0]) | (g_tree[tree_level].rows[3 * group][44:0] & g_tree[tree_level].rows[3 * group + 2][44:0]) | (g_tree[tree_level].rows[3 * group + 1][44:0] & g_tree[tree_level].rows[3 * group + 2][44:0]), 1'b0};
     end
 
     for (genvar row = 3 * GROUPS; row < tree_rows(tree_level); row++) begin : g_pass
-      assign tree[tree_level + 1][row - GROUPS] = tree[tree_level][row];
+      assign g_tree[tree_level + 1].rows[row - GROUPS] = g_tree[tree_level].rows[row];
     end
   end
 
@@ -81,8 +84,8 @@ module fp_log2 (
 
   always_ff @(posedge clk) begin
     s2_below_one <= s1_below_one;
-    s2_sum <= tree[LEVELS][0];
-    s2_carry <= tree[LEVELS][1];
+    s2_sum <= g_tree[LEVELS].rows[0];
+    s2_carry <= g_tree[LEVELS].rows[1];
   end
 
   // add and count leading zeros
