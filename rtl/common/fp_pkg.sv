@@ -10,6 +10,7 @@ package fp_pkg;
 
   // iterative units, start cycle to done cycle
   parameter int RECIP_CYCLES = 15;
+  parameter int RECIP_RADIX2_CYCLES = 28;
   parameter int MUL_SERIAL_CYCLES = 25;
 
   parameter logic [31:0] FP32_MAX_FINITE = 32'h7F7F_FFFF;

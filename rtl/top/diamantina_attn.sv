@@ -470,6 +470,7 @@ module diamantina_attn
     .clk(clk),
     .rst_n(logic_n),
     .port_rst_n(port_n),
+    .scan_en(scan_en),
     .res_valid(res_valid),
     .res_ready(res_ready),
     .res_data(res_data),

@@ -1,13 +1,13 @@
 // Packs the partitions' result beats onto out_ and feeds split halves to the
-// join. Each partition pairs beats 2b and 2b + 1 in three beat registers (two
-// even, one odd), which lets res_ready be a flop without slowing the partition.
-// One complete pair moves a cycle, round robin over the partitions, and a
-// final pair goes to out_ as beat b, a half pair into the partial SRAM. A
-// joined beat has priority, and beats of the next segment wait for out_last.
+// join. Each partition pairs beats 2b and 2b + 1 in an even and an odd beat
+// register. One complete pair moves a cycle, round robin over the partitions,
+// and a final pair goes to out_ as beat b, a half pair into the partial SRAM.
+// A joined beat has priority, and beats of the next segment wait for out_last.
 module softmax_merge (
   input  logic clk,
   input  logic rst_n,
   input  logic port_rst_n,
+  input  logic scan_en,
   input  logic [3:0] res_valid,
   output logic [3:0] res_ready,
   input  logic [3:0][127:0] res_data,
@@ -32,9 +32,8 @@ module softmax_merge (
   // pairing registers
   logic [3:0] pair_valid;
   logic [3:0] pair_pop;
-  logic [3:0][1:0][127:0] pair_even;
+  logic [3:0][127:0] pair_even;
   logic [3:0][127:0] pair_odd;
-  logic [3:0] pair_read;
   logic [3:0][7:0] pair_row;
   logic [3:0][2:0] pair_word;
   logic [3:0][1:0] pair_kind;
@@ -45,84 +44,91 @@ module softmax_merge (
     logic take;
     logic take_even;
     logic take_odd;
-    logic even_write;
-    logic even_read;
-    logic [1:0] even_full;
-    logic [1:0] even_full_next;
+    logic even_full;
     logic odd_full;
+    logic even_full_next;
+    logic odd_full_next;
+    logic even_clock;
+    logic odd_clock;
+    logic [127:0] even_data;
+    logic [127:0] odd_data;
+    logic [7:0] odd_row;
+    logic [2:0] odd_word;
+    logic [1:0] odd_kind;
+    logic odd_seg;
+    logic [31:0] odd_stat;
 
     assign take = res_valid[p] && res_ready[p];
     assign take_even = take && !res_beat[p][0];
     assign take_odd = take && res_beat[p][0];
 
-    // Even beats alternate between two registers, so the next even beat has
-    // a place while the pair waits. Both are full only behind a full pair,
-    // which is when res_ready must be low.
-    always_comb begin
-      even_full_next = even_full;
-      if (pair_pop[p]) begin
-        even_full_next[even_read] = 1'b0;
-      end
-      if (take_even) begin
-        even_full_next[even_write] = 1'b1;
-      end
-    end
+    // A pair is popped whole, so the next even beat is let in only once the
+    // pair before has gone. With res_ready a flop, one partition alone sends
+    // two beats in three cycles, and four draining together still fill out_
+    // every cycle.
+    assign even_full_next = (even_full && !pair_pop[p]) || take_even;
+    assign odd_full_next = (odd_full && !pair_pop[p]) || take_odd;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        even_write <= 1'b0;
-        even_read <= 1'b0;
-        even_full <= 2'b00;
+        even_full <= 1'b0;
         odd_full <= 1'b0;
         res_ready[p] <= 1'b0;
       end else begin
         even_full <= even_full_next;
-        if (take_even) begin
-          even_write <= !even_write;
-        end
-        if (pair_pop[p]) begin
-          even_read <= !even_read;
-          odd_full <= 1'b0;
-        end else if (take_odd) begin
-          odd_full <= 1'b1;
-        end
-        res_ready[p] <= even_full_next != 2'b11;
+        odd_full <= odd_full_next;
+        res_ready[p] <= !(even_full_next && odd_full_next);
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (take_even) begin
-        pair_even[p][even_write] <= res_data[p];
-      end
-      if (take_odd) begin
-        pair_odd[p] <= res_data[p];
-      end
+    clock_gate u_even_gate (
+      .clk(clk),
+      .enable(take_even),
+      .test_enable(scan_en),
+      .gated_clk(even_clock)
+    );
+
+    clock_gate u_odd_gate (
+      .clk(clk),
+      .enable(take_odd),
+      .test_enable(scan_en),
+      .gated_clk(odd_clock)
+    );
+
+    always_ff @(posedge even_clock) begin
+      even_data <= res_data[p];
     end
 
     // The row fields are the same on every beat of a row, so they are taken
     // with the odd beat and need one copy only. A pair keeps half of res_stat:
     // the lse of a final row, and m with word 0 and l with word 1 of a half.
-    always_ff @(posedge clk) begin
-      if (take_odd) begin
-        pair_row[p] <= res_row[p];
-        pair_word[p] <= res_beat[p][3:1];
-        pair_kind[p] <= res_kind[p];
-        pair_seg[p] <= res_seg[p];
-        if (res_kind[p] != RES_FINAL && res_beat[p][3:1] == 3'd1) begin
-          pair_stat[p] <= res_stat[p][63:32];
-        end else begin
-          pair_stat[p] <= res_stat[p][31:0];
-        end
+    always_ff @(posedge odd_clock) begin
+      odd_data <= res_data[p];
+      odd_row <= res_row[p];
+      odd_word <= res_beat[p][3:1];
+      odd_kind <= res_kind[p];
+      odd_seg <= res_seg[p];
+      if (res_kind[p] != RES_FINAL && res_beat[p][3:1] == 3'd1) begin
+        odd_stat <= res_stat[p][63:32];
+      end else begin
+        odd_stat <= res_stat[p][31:0];
       end
     end
 
-    assign pair_valid[p] = even_full[even_read] && odd_full;
-    assign pair_read[p] = even_read;
+    assign pair_even[p] = even_data;
+    assign pair_odd[p] = odd_data;
+    assign pair_row[p] = odd_row;
+    assign pair_word[p] = odd_word;
+    assign pair_kind[p] = odd_kind;
+    assign pair_seg[p] = odd_seg;
+    assign pair_stat[p] = odd_stat;
+
+    assign pair_valid[p] = even_full && odd_full;
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!take_odd || (even_full[even_read] && !odd_full));
-        assert (!take_even || !even_full[even_read] || odd_full);
+        assert (!take_even || !even_full);
+        assert (!take_odd || (even_full && !odd_full));
       end
     end
   end
@@ -183,6 +189,7 @@ module softmax_merge (
   split_row_join u_join (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .store_valid(store_valid),
     .store_high(select_high),
     .store_row(select_row),
@@ -268,8 +275,7 @@ module softmax_merge (
     select_stat = {32{join_valid}} & join_lse;
     select_high = 1'b0;
     for (int p = 0; p < 4; p++) begin
-      select_data |= {{128{grant[p]}} & pair_odd[p],
-                      {128{grant[p] && !pair_read[p]}} & pair_even[p][0] | {128{grant[p] && pair_read[p]}} & pair_even[p][1]};
+      select_data |= {{128{grant[p]}} & pair_odd[p], {128{grant[p]}} & pair_even[p]};
       select_row |= {8{grant[p]}} & pair_row[p];
       select_word |= {3{grant[p]}} & pair_word[p];
       select_stat |= {32{grant[p]}} & pair_stat[p];

@@ -1,12 +1,14 @@
 // Joins the two halves of a split row. Half rows arrive as 256-bit words and
 // go to the partial SRAM at (high, row & 15, word), their m, l and the row to
 // the statistics file. Once both halves of a slot are in, a fixed schedule
-// forms M, both weights, l, lse and 1/l, then streams the 64 elements through
-// one set of FP units into an 8-element assembly register, which out_ takes as
-// beat b. The low half is always the first operand.
+// forms M, both weights, l, 1/l and lse on one multiplier and one adder, and
+// then takes each element through three passes of the multiplier, O1 * a1,
+// O2 * a2 and (sum) * (1/l), into an 8-element assembly register that out_
+// takes as beat b. The low half is always the first operand.
 module split_row_join (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic store_valid,
   input  logic store_high,
   input  logic [7:0] store_row,
@@ -29,26 +31,31 @@ module split_row_join (
 
   localparam int MUL = fp_pkg::MUL_LATENCY;
   localparam int ADD = fp_pkg::ADD_LATENCY;
-  localparam int EXP2 = fp_pkg::EXP2_LATENCY;
-  localparam int CVT = fp_pkg::CVT_LATENCY;
-  localparam int LOG2 = fp_pkg::LOG2_LATENCY;
-  localparam int RECIP = fp_pkg::RECIP_CYCLES;
 
-  // join schedule, in cycles from the start; operands load at the end of a
-  // step and enter the multipliers in the next
-  localparam int STEP_MAX = 3;
-  localparam int STEP_WEIGHT_LOW = STEP_MAX + 1 + MUL + ADD + EXP2 + CVT;
-  localparam int STEP_WEIGHT_HIGH = STEP_WEIGHT_LOW + 1;
-  localparam int STEP_L_LOAD = STEP_WEIGHT_HIGH + 1;
-  localparam int STEP_L = STEP_L_LOAD + 1 + MUL + ADD;
-  localparam int STEP_RECIP = STEP_L + 1;
-  localparam int STEP_LSE_LOAD = STEP_RECIP + LOG2;
-  localparam int STEP_LSE = STEP_LSE_LOAD + 1 + MUL + ADD;
-  localparam int STEP_SCALE = STEP_RECIP + RECIP;
-  localparam int STEP_FIRST_LANE = (STEP_SCALE - MUL - ADD - 1 > STEP_LSE_LOAD + 1)
-                                   ? STEP_SCALE - MUL - ADD - 1 : STEP_LSE_LOAD + 1;
-  localparam int STEP_FETCH = STEP_FIRST_LANE - 3;
-  localparam int ELEMENT_DELAY = 1 + MUL + ADD + MUL;
+  // A pair of operands loaded at the end of steps s and s + 1 leaves the
+  // adder in step s + PAIR, because the adder always takes the product of
+  // the cycle before with the product of its own cycle.
+  localparam int PAIR = 2 + MUL + ADD;
+
+  // join schedule, in steps from the start
+  localparam logic [5:0] STEP_MAX = 6'd2;
+  localparam logic [5:0] STEP_WEIGHT_HIGH = 6'(STEP_MAX + PAIR);
+  localparam logic [5:0] STEP_WAIT_HIGH = STEP_WEIGHT_HIGH + 6'd1;
+  localparam logic [5:0] STEP_LOW_LOAD = STEP_WAIT_HIGH + 6'd1;
+  localparam logic [5:0] STEP_WEIGHT_LOW = 6'(STEP_LOW_LOAD + PAIR);
+  localparam logic [5:0] STEP_WAIT_LOW = STEP_WEIGHT_LOW + 6'd1;
+  localparam logic [5:0] STEP_L_LOAD = STEP_WAIT_LOW + 6'd2;
+  localparam logic [5:0] STEP_L = 6'(STEP_L_LOAD + PAIR);
+  localparam logic [5:0] STEP_WAIT_LOG = STEP_L + 6'd1;
+  localparam logic [5:0] STEP_LSE_LOAD = STEP_WAIT_LOG + 6'd1;
+  localparam logic [5:0] STEP_LSE = 6'(STEP_LSE_LOAD + PAIR);
+  localparam logic [5:0] STEP_ELEMENTS = STEP_LSE_LOAD + 6'd2;
+
+  // element passes, in cycles after the low word is read
+  localparam int PASS_LOW = 1;
+  localparam int PASS_HIGH = 2;
+  localparam int PASS_SCALE = 1 + MUL + 1 + ADD + 1;
+  localparam int PASS_LAND = PASS_SCALE + 1 + MUL;
 
   // slots
   logic [15:0] complete;
@@ -59,6 +66,7 @@ module split_row_join (
   logic [3:0] join_slot;
   logic [3:0] next_slot;
   logic [5:0] step;
+  logic waiting;
 
   assign complete = slot_full[0] & slot_full[1];
 
@@ -124,7 +132,7 @@ module split_row_join (
         step <= 6'd0;
       end else if (row_finished) begin
         join_active <= 1'b0;
-      end else if (join_active && step != 6'd63) begin
+      end else if (join_active && !waiting && step != 6'd63) begin
         step <= step + 6'd1;
       end
     end
@@ -136,55 +144,72 @@ module split_row_join (
     end
   end
 
-  // element fetch
-  // Each group of eight elements reads its low and high words in phases 6
-  // and 7 of the group before and issues one lane a phase in 0 to 7. Phase 8
-  // is a bubble that lets both words change after the last lane has loaded.
-  logic fetch_active;
-  logic fetch_start;
-  logic lanes_valid;
-  logic [3:0] phase;
-  logic [3:0] fetch_group;
-  logic read_low;
-  logic read_high;
-  logic lane_load;
+  // element issue
+  // One element is issued every third cycle. Its low word is read in the
+  // issue cycle and its high word in the next, which leaves every third
+  // cycle of the partial SRAM to the stores.
+  logic issuing;
   logic replay_pending;
+  logic [1:0] phase;
+  logic [5:0] element;
+  logic issue;
+  logic [PASS_LAND-1:0] pipe;
+  logic load_low;
+  logic load_high;
+  logic load_sum;
+  logic land;
+  logic accept;
   logic drop;
   logic [5:0] arrived;
 
-  assign fetch_start = (join_active && step == 6'(STEP_FETCH)) || (replay_pending && !beat_valid);
-  assign read_low = fetch_active && phase == 4'd6 && fetch_group != 4'd8;
-  assign read_high = fetch_active && phase == 4'd7 && fetch_group != 4'd8;
-  assign lane_load = fetch_active && lanes_valid && phase != 4'd8;
-  assign store_blocked = read_low || read_high;
+  assign issue = issuing && phase == 2'd0;
+  assign load_low = pipe[PASS_LOW - 1];
+  assign load_high = pipe[PASS_HIGH - 1];
+  assign load_sum = pipe[PASS_SCALE - 1];
+  assign land = pipe[PASS_LAND - 1];
+
+  // An element that lands while out_ still holds the beat before is dropped
+  // with every element behind it, and the issue restarts at its group once
+  // the beat is taken. Landing ignores beat_taken, which keeps out_ready
+  // away from the lane clock gates.
+  assign accept = land && !beat_valid;
+  assign drop = land && beat_valid;
+  assign row_done = beat_taken && beat_index == 3'd7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_active <= 1'b0;
-      lanes_valid <= 1'b0;
+      issuing <= 1'b0;
       replay_pending <= 1'b0;
-      phase <= 4'd0;
-      fetch_group <= 4'd0;
+      phase <= 2'd0;
+      element <= 6'd0;
+      pipe <= '0;
     end else begin
       if (drop) begin
-        fetch_active <= 1'b0;
-        lanes_valid <= 1'b0;
+        pipe <= '0;
+      end else begin
+        pipe <= {pipe[PASS_LAND-2:0], issue};
+      end
+
+      if (drop) begin
+        issuing <= 1'b0;
         replay_pending <= 1'b1;
-      end else if (fetch_start) begin
-        fetch_active <= 1'b1;
-        lanes_valid <= 1'b0;
+      end else if (join_active && step == STEP_ELEMENTS) begin
+        issuing <= 1'b1;
+        phase <= 2'd0;
+        element <= 6'd0;
+      end else if (replay_pending && !beat_valid) begin
+        issuing <= 1'b1;
         replay_pending <= 1'b0;
-        phase <= 4'd6;
-        fetch_group <= {1'b0, arrived[5:3]};
-      end else if (fetch_active && phase == 4'd8) begin
-        phase <= 4'd0;
-        lanes_valid <= fetch_group != 4'd8;
-        fetch_group <= fetch_group + 4'd1;
-        if (fetch_group == 4'd8) begin
-          fetch_active <= 1'b0;
+        phase <= 2'd0;
+        element <= arrived;
+      end else if (issuing) begin
+        phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
+        if (phase == 2'd2) begin
+          element <= element + 6'd1;
+          if (element == 6'd63) begin
+            issuing <= 1'b0;
+          end
         end
-      end else if (fetch_active) begin
-        phase <= phase + 4'd1;
       end
     end
   end
@@ -193,14 +218,13 @@ module split_row_join (
   logic sram_ce;
   logic [7:0] sram_addr;
   logic [255:0] sram_rdata;
-  logic low_arrives;
-  logic high_arrives;
-  logic [255:0] low_word;
-  logic [255:0] high_word;
+  logic [31:0] lane_word;
 
+  assign store_blocked = issue || load_low;
   assign sram_ce = store_valid || store_blocked;
   assign sram_addr = store_valid ? {store_high, store_row[3:0], store_word}
-                                 : {read_high, join_slot, fetch_group[2:0]};
+                                 : {load_low, join_slot, element[5:3]};
+  assign lane_word = sram_rdata[32 * element[2:0] +: 32];
 
   sram_merge_partial u_partial (
     .clk(clk),
@@ -211,37 +235,39 @@ module split_row_join (
     .rdata(sram_rdata)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      low_arrives <= 1'b0;
-      high_arrives <= 1'b0;
-    end else begin
-      low_arrives <= read_low;
-      high_arrives <= read_high;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (low_arrives) begin
-      low_word <= sram_rdata;
-    end
-    if (high_arrives) begin
-      high_word <= sram_rdata;
-    end
-  end
-
   // statistics file
   // Word 0 of a half writes {row, m} at (0, high, row & 15) and word 1 writes
-  // l at (1, high, row & 15).
+  // l at (1, high, row & 15). The join reads m low, m high, l high and l low
+  // for the maximum and the empty-half flags, then m low again for its
+  // difference and both l again for l.
   logic stats_read;
+  logic [1:0] stats_read_word;
   logic [5:0] stats_read_addr;
   logic [63:0] stats_rdata;
+  logic [31:0] stats_word;
   logic stats_write;
   logic [5:0] stats_write_addr;
   logic [63:0] stats_write_data;
 
-  assign stats_read = join_active && step < 6'd4;
-  assign stats_read_addr = {step[1:0], join_slot};
+  always_comb begin
+    stats_read = join_active;
+    case (step)
+      6'd0: stats_read_word = 2'b00;
+      6'd1: stats_read_word = 2'b01;
+      6'd2: stats_read_word = 2'b11;
+      6'd3: stats_read_word = 2'b10;
+      STEP_WAIT_HIGH: stats_read_word = 2'b00;
+      STEP_L_LOAD - 6'd1: stats_read_word = 2'b10;
+      STEP_L_LOAD: stats_read_word = 2'b11;
+      default: begin
+        stats_read_word = 2'b00;
+        stats_read = 1'b0;
+      end
+    endcase
+  end
+
+  assign stats_read_addr = {stats_read_word, join_slot};
+  assign stats_word = stats_rdata[31:0];
   assign stats_write = store_valid && store_word[2:1] == 2'd0;
   assign stats_write_addr = {store_word[0], store_high, store_row[3:0]};
   assign stats_write_data = store_word[0] ? {32'd0, store_stat} : {24'd0, store_row, store_stat};
@@ -256,225 +282,181 @@ module split_row_join (
     .write_data(stats_write_data)
   );
 
-  logic [31:0] l_low;
-  logic [31:0] m_low;
-  logic [31:0] l_high;
-  logic [31:0] m_high;
+  // common maximum and empty halves
+  // A half that saw no live entry (l = +0) is weighted zero by selection. Its
+  // m is still minus infinity, and the difference would be meaningless.
+  logic [31:0] max_next;
+  logic [31:0] max_m;
+  logic empty_low;
+  logic empty_high;
+  logic stats_empty;
+
+  always_comb begin
+    if (max_m == FP32_NEG_INF) begin
+      max_next = stats_word;
+    end else if (stats_word == FP32_NEG_INF) begin
+      max_next = max_m;
+    end else if (fp_pkg::fp32_less(max_m, stats_word)) begin
+      max_next = stats_word;
+    end else begin
+      max_next = max_m;
+    end
+  end
+
+  assign stats_empty = stats_word[31] || stats_word[30:0] == 31'd0;
 
   always_ff @(posedge clk) begin
     if (join_active && step == 6'd1) begin
-      m_low <= stats_rdata[31:0];
+      max_m <= stats_word;
       beat_row <= stats_rdata[39:32];
     end
-    if (join_active && step == 6'd2) begin
-      m_high <= stats_rdata[31:0];
+    if (join_active && step == STEP_MAX) begin
+      max_m <= max_next;
     end
     if (join_active && step == 6'd3) begin
-      l_low <= stats_rdata[31:0];
+      empty_high <= stats_empty;
     end
     if (join_active && step == 6'd4) begin
-      l_high <= stats_rdata[31:0];
-    end
-  end
-
-  // common maximum
-  logic [31:0] max_next;
-  logic [31:0] max_m;
-
-  always_comb begin
-    if (m_low == FP32_NEG_INF) begin
-      max_next = m_high;
-    end else if (m_high == FP32_NEG_INF) begin
-      max_next = m_low;
-    end else if (fp_pkg::fp32_less(m_low, m_high)) begin
-      max_next = m_high;
-    end else begin
-      max_next = m_low;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (join_active && step == 6'(STEP_MAX)) begin
-      max_m <= max_next;
+      empty_low <= stats_empty;
     end
   end
 
   // multiplier operands
-  // There is no scalar adder. The differences m - M and the sum M + log2(l)
-  // pass through the multipliers times exactly 1.0 into the element adder.
+  // There is no second adder. The differences m - M and the sum M + log2(l)
+  // pass through the multiplier times exactly 1.0 into the adder, and
   // mul(x, 1.0) returns x read with the input rule, as add would read it.
-  logic [2:0] lane;
-  logic unit_factor;
+  logic [31:0] operand;
+  logic [31:0] factor;
+  logic [31:0] product;
+  logic [31:0] product_before;
+  logic [31:0] sum;
   logic [31:0] weight_low;
   logic [31:0] weight_high;
-  logic [31:0] operand_low;
-  logic [31:0] operand_high;
-  logic [31:0] factor_low;
-  logic [31:0] factor_high;
-  logic [31:0] log2_l;
-
-  assign lane = phase[2:0];
-  assign unit_factor = join_active
-                       && (step == 6'(STEP_MAX) || step == 6'(STEP_MAX + 1) || step == 6'(STEP_LSE_LOAD));
+  logic [31:0] scale;
+  logic [31:0] unit_y;
 
   always_ff @(posedge clk) begin
-    if (join_active && step == 6'(STEP_MAX)) begin
-      operand_low <= m_low;
-      operand_high <= {~max_next[31], max_next[30:0]};
-    end else if (join_active && step == 6'(STEP_MAX + 1)) begin
-      operand_low <= m_high;
-      operand_high <= {~max_m[31], max_m[30:0]};
-    end else if (join_active && step == 6'(STEP_L_LOAD)) begin
-      operand_low <= l_low;
-      operand_high <= l_high;
-    end else if (join_active && step == 6'(STEP_LSE_LOAD)) begin
-      operand_low <= max_m;
-      operand_high <= log2_l;
-    end else begin
-      operand_low <= low_word[32 * lane +: 32];
-      operand_high <= high_word[32 * lane +: 32];
+    operand <= lane_word;
+    factor <= FP32_ONE;
+    if (load_low) begin
+      factor <= weight_low;
+    end else if (load_high) begin
+      factor <= weight_high;
+    end else if (load_sum) begin
+      operand <= sum;
+      factor <= scale;
+    end else if (join_active) begin
+      case (step)
+        STEP_MAX: operand <= stats_word;
+        STEP_MAX + 6'd1: operand <= {~max_m[31], max_m[30:0]};
+        STEP_LOW_LOAD: operand <= stats_word;
+        STEP_LOW_LOAD + 6'd1: operand <= {~max_m[31], max_m[30:0]};
+        STEP_L_LOAD: begin
+          operand <= stats_word;
+          factor <= weight_low;
+        end
+        STEP_L_LOAD + 6'd1: begin
+          operand <= stats_word;
+          factor <= weight_high;
+        end
+        STEP_LSE_LOAD: operand <= max_m;
+        STEP_LSE_LOAD + 6'd1: operand <= unit_y;
+        default: begin
+        end
+      endcase
     end
-
-    factor_low <= unit_factor ? FP32_ONE : weight_low;
-    factor_high <= unit_factor ? FP32_ONE : weight_high;
   end
 
-  // weighted sum
-  logic [31:0] product_low;
-  logic [31:0] product_high;
-  logic [31:0] sum;
-
-  fp32_mul u_mul_low (
+  fp32_mul u_mul (
     .clk(clk),
-    .a(operand_low),
-    .b(factor_low),
-    .y(product_low)
+    .a(operand),
+    .b(factor),
+    .y(product)
   );
 
-  fp32_mul u_mul_high (
-    .clk(clk),
-    .a(operand_high),
-    .b(factor_high),
-    .y(product_high)
-  );
+  always_ff @(posedge clk) begin
+    product_before <= product;
+  end
 
-  fp32_add u_sum (
+  fp32_add u_add (
     .clk(clk),
-    .a(product_low),
-    .b(product_high),
+    .a(product_before),
+    .b(product),
     .y(sum)
   );
 
-  // weights
-  logic [24:0] exp2_e;
-  logic [31:0] weight_value;
-
-  fp_exp2 u_exp2 (
-    .clk(clk),
-    .x(sum),
-    .e(exp2_e)
-  );
-
-  fp_from_fixed #(
-    .WIDTH(26),
-    .FRAC(24)
-  ) u_weight (
-    .clk(clk),
-    .x({1'b0, exp2_e}),
-    .y(weight_value)
-  );
-
-  // A half that saw no live entry (l = +0) is weighted zero by selection. Its
-  // m is still minus infinity, and the difference would be meaningless.
-  always_ff @(posedge clk) begin
-    if (join_active && step == 6'(STEP_WEIGHT_LOW)) begin
-      weight_low <= l_low[31] || l_low[30:0] == 31'd0 ? FP32_ZERO : weight_value;
-    end
-    if (join_active && step == 6'(STEP_WEIGHT_HIGH)) begin
-      weight_high <= l_high[31] || l_high[30:0] == 31'd0 ? FP32_ZERO : weight_value;
-    end
-  end
-
-  // l, its reciprocal and its log
-  logic [31:0] l_total;
-  logic [31:0] scale;
+  // weights, 1/l and log2(l)
+  logic unit_start;
+  logic unit_log;
+  logic unit_busy;
+  logic unit_done;
+  logic recip_start;
   logic recip_busy;
   logic recip_done;
 
-  always_ff @(posedge clk) begin
-    if (join_active && step == 6'(STEP_L)) begin
-      l_total <= sum;
-    end
-    if (join_active && step == 6'(STEP_LSE)) begin
-      beat_lse <= sum;
-    end
-  end
+  assign unit_start = join_active && (step == STEP_WEIGHT_HIGH || step == STEP_WEIGHT_LOW || step == STEP_L);
+  assign unit_log = step == STEP_L;
+  assign recip_start = join_active && step == STEP_L;
 
-  fp32_recip u_recip (
+  // The waits hold the schedule while a unit is busy. A unit leaves busy in
+  // its done cycle, with its result valid.
+  assign waiting = ((step == STEP_WAIT_HIGH || step == STEP_WAIT_LOW) && unit_busy)
+                   || (step == STEP_WAIT_LOG && (unit_busy || recip_busy));
+
+  fp_exp2_log2_serial u_exp2_log2 (
     .clk(clk),
     .rst_n(rst_n),
-    .start(join_active && step == 6'(STEP_RECIP)),
-    .a(l_total),
+    .start(unit_start),
+    .log(unit_log),
+    .x(sum),
+    .busy(unit_busy),
+    .done(unit_done),
+    .y(unit_y)
+  );
+
+  fp32_recip_radix2 u_recip (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(recip_start),
+    .a(sum),
     .busy(recip_busy),
     .done(recip_done),
     .y(scale)
   );
 
-  fp_log2 u_log2 (
-    .clk(clk),
-    .l(l_total),
-    .y(log2_l)
-  );
-
-  // The element schedule counts on the reciprocal being free at the start and
-  // arriving exactly here.
   always_ff @(posedge clk) begin
-    if (join_active && step == 6'(STEP_RECIP)) begin
-      assert (!recip_busy);
+    if (join_active && step == STEP_WAIT_HIGH && !unit_busy) begin
+      weight_high <= empty_high ? FP32_ZERO : unit_y;
     end
-    if (join_active && step == 6'(STEP_SCALE)) begin
-      assert (recip_done);
+    if (join_active && step == STEP_WAIT_LOW && !unit_busy) begin
+      weight_low <= empty_low ? FP32_ZERO : unit_y;
     end
-    if (store_valid) begin
+    if (join_active && step == STEP_LSE) begin
+      beat_lse <= sum;
+    end
+  end
+
+  // The schedule counts on the units being free at their starts and on the
+  // stores keeping out of the SRAM reads.
+  always_ff @(posedge clk) begin
+    if (rst_n && unit_start) begin
+      assert (!unit_busy && !unit_done);
+    end
+    if (rst_n && recip_start) begin
+      assert (!recip_busy && !recip_done);
+    end
+    if (rst_n && store_valid) begin
       assert (!store_blocked);
     end
   end
 
-  // normalised elements
-  logic [31:0] element;
-  logic [ELEMENT_DELAY-1:0] in_flight;
-  logic element_valid;
-  logic accept;
-  logic [7:0][31:0] assembly;
-
-  fp32_mul u_scale (
-    .clk(clk),
-    .a(sum),
-    .b(scale),
-    .y(element)
-  );
-
-  // Lane 0 of a group can arrive while out_ still holds the group before. It
-  // is dropped with every element behind it, and the fetch restarts at its
-  // group once the assembly register is free.
-  assign element_valid = in_flight[ELEMENT_DELAY-1];
-  assign accept = element_valid && (!beat_valid || beat_taken);
-  assign drop = element_valid && beat_valid && !beat_taken;
-  assign row_done = beat_taken && beat_index == 3'd7;
-
+  // assembly register, one clock gate a lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_flight <= '0;
       arrived <= 6'd0;
       beat_valid <= 1'b0;
       beat_index <= 3'd0;
     end else begin
-      if (drop) begin
-        in_flight <= '0;
-      end else begin
-        in_flight <= {in_flight[ELEMENT_DELAY-2:0], lane_load};
-      end
-
       if (join_start) begin
         arrived <= 6'd0;
       end else if (accept) begin
@@ -495,12 +477,22 @@ module split_row_join (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      assembly[arrived[2:0]] <= element;
-    end
-  end
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic lane_clock;
+    logic [31:0] lane_value;
 
-  assign beat_data = assembly;
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(accept && arrived[2:0] == 3'(lane)),
+      .test_enable(scan_en),
+      .gated_clk(lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      lane_value <= product;
+    end
+
+    assign beat_data[32 * lane +: 32] = lane_value;
+  end
 
 endmodule

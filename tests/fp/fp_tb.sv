@@ -74,6 +74,21 @@ module fp_tb;
     .y(recip_y)
   );
 
+  logic recip_radix2_start;
+  logic recip_radix2_busy;
+  logic recip_radix2_done;
+  logic [31:0] recip_radix2_y;
+
+  fp32_recip_radix2 u_recip_radix2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(recip_radix2_start),
+    .a(operand_a[31:0]),
+    .busy(recip_radix2_busy),
+    .done(recip_radix2_done),
+    .y(recip_radix2_y)
+  );
+
   logic mul_serial_start;
   logic mul_serial_busy;
   logic mul_serial_done;
@@ -88,6 +103,23 @@ module fp_tb;
     .busy(mul_serial_busy),
     .done(mul_serial_done),
     .y(mul_serial_y)
+  );
+
+  logic table_start;
+  logic table_log;
+  logic table_busy;
+  logic table_done;
+  logic [31:0] table_y;
+
+  fp_exp2_log2_serial u_exp2_log2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(table_start),
+    .log(table_log),
+    .x(operand_a[31:0]),
+    .busy(table_busy),
+    .done(table_done),
+    .y(table_y)
   );
 
   // vector files
@@ -209,38 +241,111 @@ module fp_tb;
   // Each start waits for done, and the cycle count must match the unit's
   // constant in fp_pkg. Operands are unknown after the start cycle.
   localparam int UNIT_RECIP = 0;
-  localparam int UNIT_MUL_SERIAL = 1;
+  localparam int UNIT_RECIP_RADIX2 = 1;
+  localparam int UNIT_MUL_SERIAL = 2;
+
+  function automatic logic finished_of(input int unit);
+    case (unit)
+      UNIT_RECIP: return recip_done;
+      UNIT_RECIP_RADIX2: return recip_radix2_done;
+      default: return mul_serial_done;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] result_of(input int unit);
+    case (unit)
+      UNIT_RECIP: return recip_y;
+      UNIT_RECIP_RADIX2: return recip_radix2_y;
+      default: return mul_serial_y;
+    endcase
+  endfunction
 
   task automatic run_iterative(input string name, input int unit);
     int cycles;
     int expected_cycles;
-    logic finished;
-    logic [31:0] result;
     string label;
-    label = unit == UNIT_RECIP ? name : {name, " serial"};
-    load(name, unit == UNIT_RECIP ? 2 : 3);
-    expected_cycles = unit == UNIT_RECIP ? fp_pkg::RECIP_CYCLES : fp_pkg::MUL_SERIAL_CYCLES;
+    case (unit)
+      UNIT_RECIP: begin
+        label = name;
+        expected_cycles = fp_pkg::RECIP_CYCLES;
+      end
+      UNIT_RECIP_RADIX2: begin
+        label = {name, " radix-2"};
+        expected_cycles = fp_pkg::RECIP_RADIX2_CYCLES;
+      end
+      default: begin
+        label = {name, " serial"};
+        expected_cycles = fp_pkg::MUL_SERIAL_CYCLES;
+      end
+    endcase
+    load(name, unit == UNIT_MUL_SERIAL ? 3 : 2);
     for (int index = 0; index < first.size(); index++) begin
       @(negedge clk);
       operand_a = first[index];
       operand_b = second[index][31:0];
       recip_start = unit == UNIT_RECIP;
+      recip_radix2_start = unit == UNIT_RECIP_RADIX2;
       mul_serial_start = unit == UNIT_MUL_SERIAL;
       @(negedge clk);
       recip_start = 1'b0;
+      recip_radix2_start = 1'b0;
       mul_serial_start = 1'b0;
       operand_a = 64'hx;
       operand_b = 32'hx;
       cycles = 1;
-      finished = unit == UNIT_RECIP ? recip_done : mul_serial_done;
-      while (!finished && cycles < 40) begin
+      while (!finished_of(unit) && cycles < 40) begin
         @(negedge clk);
         cycles++;
-        finished = unit == UNIT_RECIP ? recip_done : mul_serial_done;
       end
-      result = unit == UNIT_RECIP ? recip_y : mul_serial_y;
-      check(label, index, {32'd0, result}, third[index]);
+      check(label, index, {32'd0, result_of(unit)}, third[index]);
       if (cycles != expected_cycles) begin
+        $display("%s: vector %0d took %0d cycles", label, index, cycles);
+        op_failed++;
+      end
+    end
+    report(label);
+  endtask
+
+  // fp_exp2_log2_serial against the exp2 and log2 vectors. An exp2 vector
+  // gives E, and the unit returns fx(E, 24), which is exact. A weight takes
+  // exactly 19 cycles and a log at most 52.
+  localparam int WEIGHT_CYCLES = 19;
+  localparam int LOG_CYCLES_MAX = 52;
+
+  function automatic logic [31:0] weight_of(input logic [24:0] e);
+    logic [31:0] result;
+    result = 32'h0000_0000;
+    for (int position = 0; position < 25; position++) begin
+      if (e[position]) begin
+        result = {1'b0, 8'(103 + position), 23'({e, 23'd0} >> position)};
+      end
+    end
+    return result;
+  endfunction
+
+  task automatic run_table(input string name, input logic log);
+    int cycles;
+    string label;
+    logic [31:0] want;
+    label = {name, " serial"};
+    load(name, 2);
+    for (int index = 0; index < first.size(); index++) begin
+      @(negedge clk);
+      operand_a = first[index];
+      table_log = log;
+      table_start = 1'b1;
+      @(negedge clk);
+      table_start = 1'b0;
+      table_log = 1'bx;
+      operand_a = 64'hx;
+      cycles = 1;
+      while (!table_done && cycles < 80) begin
+        @(negedge clk);
+        cycles++;
+      end
+      want = log ? third[index][31:0] : weight_of(third[index][24:0]);
+      check(label, index, {32'd0, table_y}, {32'd0, want});
+      if (log ? cycles > LOG_CYCLES_MAX : cycles != WEIGHT_CYCLES) begin
         $display("%s: vector %0d took %0d cycles", label, index, cycles);
         op_failed++;
       end
@@ -285,7 +390,10 @@ module fp_tb;
     operand_a = 64'd0;
     operand_b = 32'd0;
     recip_start = 1'b0;
+    recip_radix2_start = 1'b0;
     mul_serial_start = 1'b0;
+    table_start = 1'b0;
+    table_log = 1'b0;
     rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -302,7 +410,10 @@ module fp_tb;
     run_pipelined("fx_40_150.txt", UNIT_FX, 4, fp_pkg::CVT_LATENCY);
     run_pipelined("fx_64_m70.txt", UNIT_FX, 5, fp_pkg::CVT_LATENCY);
     run_iterative("recip.txt", UNIT_RECIP);
+    run_iterative("recip.txt", UNIT_RECIP_RADIX2);
     run_iterative("mul.txt", UNIT_MUL_SERIAL);
+    run_table("exp2.txt", 1'b0);
+    run_table("log2.txt", 1'b1);
     run_functions();
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -29,7 +29,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-UNOPTFLAT \
   rtl/common/fp_pkg.sv rtl/common/fp_tables_pkg.sv \
   rtl/common/fp32_mul.sv rtl/common/fp32_add.sv rtl/common/fp_from_fixed.sv \
   rtl/common/fp_exp2.sv rtl/common/fp_log2.sv rtl/common/fp32_recip.sv \
-  rtl/common/fp32_mul_serial.sv tests/fp/fp_tb.sv > "$work/build.log" 2>&1 || fail "verilator build failed, see $work/build.log"
+  rtl/common/fp32_recip_radix2.sv rtl/common/fp32_mul_serial.sv rtl/common/fp_exp2_log2_serial.sv \
+  tests/fp/fp_tb.sv > "$work/build.log" 2>&1 || fail "verilator build failed, see $work/build.log"
 
 "$work/obj/fp_tb" +cases="$cases" > "$work/sim.log" 2>&1
 status=$?

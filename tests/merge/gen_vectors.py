@@ -147,7 +147,7 @@ def passthrough_half_rate():
 
 
 def passthrough_single():
-    # one partition alone must not be slowed by the pairing, 32 rows in about 512 cycles
+    # one partition alone sends two beats in three cycles, 32 rows in about 770 cycles
     case = Case("passthrough_single", 100, 14)
     segment = case.segment(0, 32)
     for row in range(32):

@@ -10,6 +10,7 @@ module merge_tb;
   // design under test
   logic rst_n;
   logic port_rst_n;
+  logic scan_en = 1'b0;
   logic [3:0] res_valid;
   logic [3:0] res_ready;
   logic [3:0][127:0] res_data;
@@ -32,6 +33,7 @@ module merge_tb;
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(port_rst_n),
+    .scan_en(scan_en),
     .res_valid(res_valid),
     .res_ready(res_ready),
     .res_data(res_data),

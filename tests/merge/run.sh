@@ -27,10 +27,10 @@ mkdir -p "$work"
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-UNOPTFLAT \
   --Mdir "$work/obj" -o merge_tb --top-module merge_tb \
   rtl/common/attn_pkg.sv rtl/common/fp_pkg.sv rtl/common/fp_tables_pkg.sv \
-  rtl/common/fp32_mul.sv rtl/common/fp32_add.sv rtl/common/fp_from_fixed.sv \
-  rtl/common/fp_exp2.sv rtl/common/fp_log2.sv rtl/common/fp32_recip.sv \
+  rtl/common/fp32_mul.sv rtl/common/fp32_add.sv rtl/common/fp_exp2_log2_serial.sv \
+  rtl/common/fp32_recip_radix2.sv rtl/common/clock_gate.sv \
   rtl/common/sram_merge_partial.sv rtl/common/sram_stats.sv \
-  tb/models/fakeram7_256x256.v tb/models/fakeregfile_64x64.v \
+  tb/models/fakeram7_256x256.v tb/models/fakeregfile_64x64.v tb/models/ICGx1_ASAP7_75t_L.v \
   rtl/top/split_row_join.sv rtl/top/softmax_merge.sv \
   tests/merge/merge_tb.sv > "$work/build.log" 2>&1 || fail "verilator build failed, see $work/build.log"
 
