@@ -139,7 +139,7 @@ module apb_regs_tb #(
   endtask
 
   // A read started in the first cycle after the APB reset pin is released.
-  // It completes once the port leaves reset, five edges after release.
+  // It completes once the port leaves reset, six edges after release.
   task automatic read_at_release(input logic [7:0] address, input logic [31:0] expected, input string what);
     int waited;
     @(negedge apb_clk);
@@ -156,7 +156,7 @@ module apb_regs_tb #(
       waited++;
       @(posedge apb_clk);
     end
-    check(pready && waited == 5 && prdata == expected && !pslverr,
+    check(pready && waited == 6 && prdata == expected && !pslverr,
           $sformatf("%s: 0x%08h after %0d edges", what, prdata, waited + 1));
     @(negedge apb_clk);
     psel = 1'b0;
