@@ -442,11 +442,11 @@ module tile_scheduler
       always_ff @(posedge clk) begin
         if (write) begin
           ring_loaded[part][entry] <= 2'b00;
-        end else if (query_done && ring[part][entry].seg == header_seg) begin
-          if (ring[part][entry].block_a == query_done_block) begin
+        end else if (query_done && item.seg == header_seg) begin
+          if (item.block_a == query_done_block) begin
             ring_loaded[part][entry][0] <= 1'b1;
           end
-          if (ring[part][entry].has_b && ring[part][entry].block_b == query_done_block) begin
+          if (item.has_b && item.block_b == query_done_block) begin
             ring_loaded[part][entry][1] <= 1'b1;
           end
         end
