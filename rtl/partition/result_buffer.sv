@@ -2,7 +2,8 @@
 // Beats wait in a small buffer and the row data (token, kind, segment and
 // statistic) in a two-entry queue beside it. The port registers load the
 // next beat in the cycle the current one is taken, so res_ready is the one
-// partition input that reaches logic before a flop.
+// partition input that reaches logic before a flop. Its pin is on the east
+// edge beside the result pins for that reason.
 module result_buffer #(
   parameter int DEPTH = 4
 ) (
@@ -64,9 +65,22 @@ module result_buffer #(
     assign entry_beat[entry] = beat;
   end
 
+  // res_ready arrives late, so every next state is formed for both of its
+  // values and res_ready only selects between them.
+  logic pop_when_ready;
+  logic pop_when_held;
+  logic [POINTER_WIDTH-1:0] read_pointer_next;
+  logic [3:0] count_kept;
+  logic [3:0] count_popped;
+
   assign empty = count == 4'd0;
   assign take = !res_valid || res_ready;
-  assign pop = take && !empty;
+  assign pop_when_ready = !empty;
+  assign pop_when_held = !res_valid && !empty;
+  assign pop = res_ready ? pop_when_ready : pop_when_held;
+  assign read_pointer_next = read_pointer == LAST_ENTRY ? '0 : read_pointer + 1'b1;
+  assign count_kept = count + 4'(beat_valid);
+  assign count_popped = count + 4'(beat_valid) - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,9 +92,9 @@ module result_buffer #(
         write_pointer <= write_pointer == LAST_ENTRY ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer == LAST_ENTRY ? '0 : read_pointer + 1'b1;
+        read_pointer <= read_pointer_next;
       end
-      count <= count + 4'(beat_valid) - 4'(pop);
+      count <= pop ? count_popped : count_kept;
     end
   end
 
@@ -92,9 +106,12 @@ module result_buffer #(
   logic [74:0] row_head;
   logic row_pop;
 
+  logic last_beat_ahead;
+
   assign row_space = row_count != 2'd2;
   assign row_head = row_entry[row_read];
-  assign row_pop = pop && entry_beat[read_pointer] == 4'd15;
+  assign last_beat_ahead = entry_beat[read_pointer] == 4'd15;
+  assign row_pop = pop && last_beat_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
