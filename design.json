@@ -15,6 +15,7 @@
     "rtl/common/fp_exp2_log2_serial.sv",
     "rtl/common/fp_from_fixed.sv",
     "rtl/common/fp_log2.sv",
+    "rtl/common/reset_stage.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_accum.sv",
     "rtl/common/sram_kv_bank.sv",

@@ -43,6 +43,7 @@
       "rtl/common/fp32_mul_serial.sv",
       "rtl/common/fp32_recip_radix2.sv",
       "rtl/common/fp_exp2_log2_serial.sv",
+      "rtl/common/reset_stage.sv",
       "rtl/common/reset_sync.sv",
       "rtl/common/sram_kv_bank.sv",
       "rtl/common/sram_merge_partial.sv",

@@ -5,10 +5,10 @@ module reset_sync (
   input  logic scan_mode,
   output logic port_n,
   output logic logic_n,
-  output logic partition_n
+  output logic partition_n,
+  output logic sampled_n
 );
 
-  logic sampled_n;
   logic logic_stage_n;
   logic partition_stage_n;
   logic partition_pin_n;

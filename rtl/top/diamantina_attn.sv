@@ -45,8 +45,14 @@ module diamantina_attn
 
   // resets
   logic port_n;
-  logic logic_n;
+  logic sampled_n;
   logic partition_n;
+  logic input_n;
+  logic forward_n;
+  logic crossbar_n;
+  logic scheduler_n;
+  logic merge_n;
+  logic apb_core_n;
   logic apb_port_n;
   logic apb_logic_n;
 
@@ -55,8 +61,9 @@ module diamantina_attn
     .pin_n(rst_n),
     .scan_mode(scan_mode),
     .port_n(port_n),
-    .logic_n(logic_n),
-    .partition_n(partition_n)
+    .logic_n(),
+    .partition_n(partition_n),
+    .sampled_n(sampled_n)
   );
 
   reset_sync u_apb_reset (
@@ -65,7 +72,57 @@ module diamantina_attn
     .scan_mode(scan_mode),
     .port_n(apb_port_n),
     .logic_n(apb_logic_n),
-    .partition_n()
+    .partition_n(),
+    .sampled_n()
+  );
+
+  // A copy of the logic stage for every unit, each placed by its own loads
+  reset_stage u_input_reset (
+    .clk(clk),
+    .pin_n(rst_n),
+    .sampled_n(sampled_n),
+    .scan_mode(scan_mode),
+    .logic_n(input_n)
+  );
+
+  reset_stage u_forward_reset (
+    .clk(clk),
+    .pin_n(rst_n),
+    .sampled_n(sampled_n),
+    .scan_mode(scan_mode),
+    .logic_n(forward_n)
+  );
+
+  reset_stage u_crossbar_reset (
+    .clk(clk),
+    .pin_n(rst_n),
+    .sampled_n(sampled_n),
+    .scan_mode(scan_mode),
+    .logic_n(crossbar_n)
+  );
+
+  reset_stage u_scheduler_reset (
+    .clk(clk),
+    .pin_n(rst_n),
+    .sampled_n(sampled_n),
+    .scan_mode(scan_mode),
+    .logic_n(scheduler_n)
+  );
+
+  reset_stage u_merge_reset (
+    .clk(clk),
+    .pin_n(rst_n),
+    .sampled_n(sampled_n),
+    .scan_mode(scan_mode),
+    .logic_n(merge_n)
+  );
+
+  reset_stage u_apb_core_reset (
+    .clk(clk),
+    .pin_n(rst_n),
+    .sampled_n(sampled_n),
+    .scan_mode(scan_mode),
+    .logic_n(apb_core_n)
   );
 
   // Chains are stitched after synthesis.
@@ -122,7 +179,8 @@ module diamantina_attn
   logic [3:0] q_slot;
   logic [5:0] q_addr;
   logic q_part;
-  logic [127:0] q_data;
+  logic [3:0] word_select_next;
+  logic [3:0][127:0] q_words;
 
   // partition ports, index = partition
   logic [3:0] tdm_start;
@@ -154,7 +212,7 @@ module diamantina_attn
 
   kv_input u_kv_input (
     .clk(clk),
-    .rst_n(logic_n),
+    .rst_n(input_n),
     .port_rst_n(port_n),
     .scan_en(scan_en),
     .in_valid(in_valid),
@@ -198,12 +256,13 @@ module diamantina_attn
     .q_slot(q_slot),
     .q_addr(q_addr),
     .q_part(q_part),
-    .q_data(q_data)
+    .word_select_next(word_select_next),
+    .q_words(q_words)
   );
 
   kv_forward u_kv_forward (
     .clk(clk),
-    .rst_n(logic_n),
+    .rst_n(forward_n),
     .port_rst_n(port_n),
     .scan_en(scan_en),
     .west_valid(kv_valid),
@@ -228,7 +287,7 @@ module diamantina_attn
 
   kv_crossbar u_kv_crossbar (
     .clk(clk),
-    .rst_n(logic_n),
+    .rst_n(crossbar_n),
     .tdm_start(tdm_start),
     .write_ahead(write_ahead),
     .reads_idle(reads_idle),
@@ -243,7 +302,8 @@ module diamantina_attn
     .q_slot(q_slot),
     .q_addr(q_addr),
     .q_part(q_part),
-    .q_data(q_data),
+    .word_select_next(word_select_next),
+    .q_words(q_words),
     .q_free(q_free),
     .kw_kvalid(kw_kvalid),
     .kw_qvalid(kw_qvalid),
@@ -257,7 +317,7 @@ module diamantina_attn
 
   tile_scheduler u_tile_scheduler (
     .clk(clk),
-    .rst_n(logic_n),
+    .rst_n(scheduler_n),
     .scan_en(scan_en),
     .header_done(header_done),
     .header_seg(header_seg),
@@ -298,7 +358,7 @@ module diamantina_attn
     .apb_pslverr(apb_pslverr),
     .scan_en(scan_en),
     .clk(clk),
-    .rst_n(logic_n),
+    .rst_n(apb_core_n),
     .enable(enable),
     .clear(clear),
     .busy(busy),
@@ -315,11 +375,17 @@ module diamantina_attn
   end
 
   always_ff @(posedge clk) begin
-    if (!logic_n) begin
+    if (!merge_n) begin
       segment_done_east <= 1'b0;
-      segment_done_west <= 1'b0;
     end else begin
       segment_done_east <= segment_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!input_n) begin
+      segment_done_west <= 1'b0;
+    end else begin
       segment_done_west <= segment_done_east;
     end
   end
@@ -468,7 +534,7 @@ module diamantina_attn
   // The merge registers the result ports at its inputs.
   softmax_merge u_softmax_merge (
     .clk(clk),
-    .rst_n(logic_n),
+    .rst_n(merge_n),
     .port_rst_n(port_n),
     .scan_en(scan_en),
     .res_valid(res_valid),

@@ -31,7 +31,8 @@ module kv_crossbar
   input  logic [3:0] q_slot,
   input  logic [5:0] q_addr,
   input  logic q_part,
-  input  logic [127:0] q_data,
+  input  logic [3:0] word_select_next,
+  input  logic [3:0][127:0] q_words,
   output logic [3:0] q_free,
 
   // partition read words
@@ -112,29 +113,49 @@ module kv_crossbar
   // words in flight
   logic [3:0] key_read;
   logic [3:0] value_read;
-  logic [3:0] key_turn_select;
-  logic [3:0] value_turn_select;
+  logic [3:0] key_read_next;
+
+  assign key_read_next = {4{read_cycle}} & k_req_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       key_read <= 4'b0000;
       value_read <= 4'b0000;
     end else begin
-      key_read <= {4{read_cycle}} & k_req_q;
+      key_read <= key_read_next;
       value_read <= {4{read_cycle}} & v_req_q;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    key_turn_select <= 4'b0001 << key_turn;
-    value_turn_select <= 4'b0001 << value_turn;
   end
 
   assign q_free = ~key_read;
   assign reads_idle = ~(|k_req_q | |v_req_q | |key_read | |value_read);
 
+  // word selects
   // Partition p gets K bank (turn + p) mod 4, so the four words only rotate.
-  // The turn is registered one-hot, which keeps each word an AND-OR of four.
+  // Every select is registered one-hot at the bank read, together with the
+  // choice between a K word and a query half, so the macro output passes
+  // one AND-OR of eight to kw_data. Each partition has its own copy of the
+  // selects, in four groups of 32 bits, to keep their fan-out low. The
+  // copies are equal, so keep stops synthesis merging them.
+  localparam int GROUPS = 4;
+  localparam int GROUP_BITS = 128 / GROUPS;
+
+  logic [3:0][GROUPS-1:0][3:0] key_pick;
+  logic [3:0][GROUPS-1:0][3:0] query_pick;
+  logic [3:0][GROUPS-1:0][3:0] value_pick;
+
+  (* keep *) always_ff @(posedge clk) begin
+    for (int part = 0; part < 4; part++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int turn = 0; turn < 4; turn++) begin
+          key_pick[part][group][turn] <= key_read_next[part] & (key_turn == 2'(turn));
+          value_pick[part][group][turn] <= value_turn == 2'(turn);
+        end
+        query_pick[part][group] <= {4{~key_read_next[part]}} & word_select_next;
+      end
+    end
+  end
+
   logic [3:0][127:0] key_words;
   logic [3:0][127:0] value_words;
 
@@ -142,9 +163,15 @@ module kv_crossbar
     key_words = '0;
     value_words = '0;
     for (int part = 0; part < 4; part++) begin
-      for (int turn = 0; turn < 4; turn++) begin
-        key_words[part] = key_words[part] | ({128{key_turn_select[turn]}} & bank_data[(turn + part) % 4]);
-        value_words[part] = value_words[part] | ({128{value_turn_select[turn]}} & bank_data[4 + (turn + part) % 4]);
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int turn = 0; turn < 4; turn++) begin
+          key_words[part][group*GROUP_BITS +: GROUP_BITS] |=
+              {GROUP_BITS{key_pick[part][group][turn]}} & bank_data[(turn + part) % 4][group*GROUP_BITS +: GROUP_BITS];
+          key_words[part][group*GROUP_BITS +: GROUP_BITS] |=
+              {GROUP_BITS{query_pick[part][group][turn]}} & q_words[turn][group*GROUP_BITS +: GROUP_BITS];
+          value_words[part][group*GROUP_BITS +: GROUP_BITS] |=
+              {GROUP_BITS{value_pick[part][group][turn]}} & bank_data[4 + (turn + part) % 4][group*GROUP_BITS +: GROUP_BITS];
+        end
       end
     end
   end
@@ -164,7 +191,7 @@ module kv_crossbar
 
   for (genvar part = 0; part < 4; part++) begin : g_return
     always_ff @(posedge clk) begin
-      kw_data[part] <= key_read[part] ? key_words[part] : q_data;
+      kw_data[part] <= key_words[part];
       kw_qaddr[part] <= q_addr;
       vw_data[part] <= value_words[part];
     end

@@ -41,12 +41,17 @@ module kv_forward (
   end
 
   // east buffer
+  // fwd_ready arrives late at the east pins, so every next state below is
+  // worked out twice from flops, for a beat leaving now or not, and
+  // fwd_ready only picks between the two.
   logic arriving;
   logic leaving;
   logic output_free;
   logic queue_empty;
-  logic queue_push;
-  logic queue_pop;
+  logic push_ready;
+  logic push_stall;
+  logic pop_ready;
+  logic pop_stall;
   logic [255:0] queue_data [0:QUEUE_ENTRIES-1];
   logic [1:0] queue_write;
   logic [1:0] queue_count;
@@ -55,18 +60,23 @@ module kv_forward (
 
   assign arriving = stage_valid[2];
   assign leaving = fwd_valid & fwd_ready;
-  assign output_free = ~fwd_valid | leaving;
+  assign output_free = ~fwd_valid | fwd_ready;
   assign queue_empty = queue_count == 2'd0;
-  assign queue_pop = output_free & ~queue_empty;
-  assign queue_push = arriving & ~(output_free & queue_empty);
+  assign pop_ready = ~queue_empty;
+  assign pop_stall = ~fwd_valid & ~queue_empty;
+  assign push_ready = arriving & ~queue_empty;
+  assign push_stall = arriving & (fwd_valid | ~queue_empty);
 
   for (genvar entry = 0; entry < QUEUE_ENTRIES; entry++) begin : g_entry
     logic entry_clock;
+    logic here;
     logic [255:0] data;
+
+    assign here = queue_write == 2'(entry);
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(queue_push & (queue_write == 2'(entry))),
+      .enable(fwd_ready ? (push_ready & here) : (push_stall & here)),
       .test_enable(scan_en),
       .gated_clk(entry_clock)
     );
@@ -78,19 +88,34 @@ module kv_forward (
     assign queue_data[entry] = data;
   end
 
+  // queue pointers
+  logic [1:0] write_after;
+  logic [QUEUE_ENTRIES-1:0] read_after;
+  logic [1:0] write_ready;
+  logic [1:0] write_stall;
+  logic [QUEUE_ENTRIES-1:0] read_ready;
+  logic [QUEUE_ENTRIES-1:0] read_stall;
+  logic [1:0] count_ready;
+  logic [1:0] count_stall;
+
+  assign write_after = queue_write == 2'(QUEUE_ENTRIES - 1) ? 2'd0 : queue_write + 2'd1;
+  assign read_after = {read_select[QUEUE_ENTRIES-2:0], read_select[QUEUE_ENTRIES-1]};
+  assign write_ready = push_ready ? write_after : queue_write;
+  assign write_stall = push_stall ? write_after : queue_write;
+  assign read_ready = pop_ready ? read_after : read_select;
+  assign read_stall = pop_stall ? read_after : read_select;
+  assign count_ready = queue_count + {1'b0, push_ready} - {1'b0, pop_ready};
+  assign count_stall = queue_count + {1'b0, push_stall} - {1'b0, pop_stall};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write <= 2'd0;
       queue_count <= 2'd0;
       read_select <= QUEUE_ENTRIES'(1);
     end else begin
-      if (queue_push) begin
-        queue_write <= queue_write == 2'(QUEUE_ENTRIES - 1) ? 2'd0 : queue_write + 2'd1;
-      end
-      if (queue_pop) begin
-        read_select <= {read_select[QUEUE_ENTRIES-2:0], read_select[QUEUE_ENTRIES-1]};
-      end
-      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+      queue_write <= fwd_ready ? write_ready : write_stall;
+      queue_count <= fwd_ready ? count_ready : count_stall;
+      read_select <= fwd_ready ? read_ready : read_stall;
     end
   end
 
@@ -119,8 +144,8 @@ module kv_forward (
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       fwd_valid <= 1'b0;
-    end else if (output_free) begin
-      fwd_valid <= ~queue_empty | arriving;
+    end else begin
+      fwd_valid <= fwd_ready ? (~queue_empty | arriving) : (fwd_valid | ~queue_empty | arriving);
     end
   end
 

@@ -64,7 +64,8 @@ module kv_input
   output logic [3:0] q_slot,
   output logic [5:0] q_addr,
   output logic q_part,
-  output logic [127:0] q_data
+  output logic [3:0] word_select_next,
+  output logic [3:0][127:0] q_words
 );
 
   localparam logic [1:0] PHASE_HEADER = 2'd0;
@@ -345,7 +346,6 @@ module kv_input
       queue_write <= 1'b0;
       queue_count <= 2'd0;
       q_part <= 1'b0;
-      word_select <= 4'b0001;
       query_done <= 1'b0;
     end else begin
       if (queue_push) begin
@@ -357,7 +357,6 @@ module kv_input
       queue_count <= queue_after;
       if (send) begin
         q_part <= ~q_part;
-        word_select <= {word_select[2:0], word_select[3]};
       end
       query_done <= queue_pop & (head_token == 4'd15) & head_half;
     end
@@ -365,18 +364,32 @@ module kv_input
 
   always_ff @(posedge clk) begin
     query_done_block <= head_block;
+    word_select <= word_select_next;
   end
 
   assign query_block = head_block;
   assign q_send = {4{send}} & route_mask;
   assign q_slot = route_slot;
   assign q_addr = {route_qsel, head_token, head_half};
+
   // The half words go out in the order entry 0 low, entry 0 high, entry 1
   // low, entry 1 high, so a one-hot select just rotates with every send.
-  assign q_data = ({128{word_select[0]}} & queue_data[0][127:0])
-                | ({128{word_select[1]}} & queue_data[0][255:128])
-                | ({128{word_select[2]}} & queue_data[1][127:0])
-                | ({128{word_select[3]}} & queue_data[1][255:128]);
+  // The crossbar registers the select a cycle ahead and picks the half
+  // word itself, in the same AND-OR as the bank words.
+  always_comb begin
+    if (!rst_n) begin
+      word_select_next = 4'b0001;
+    end else if (send) begin
+      word_select_next = {word_select[2:0], word_select[3]};
+    end else begin
+      word_select_next = word_select;
+    end
+  end
+
+  assign q_words[0] = queue_data[0][127:0];
+  assign q_words[1] = queue_data[0][255:128];
+  assign q_words[2] = queue_data[1][127:0];
+  assign q_words[3] = queue_data[1][255:128];
 
   // in_ready for the next cycle
   logic header_open;

@@ -154,17 +154,29 @@ module softmax_merge (
   end
 
   // The beat count runs a cycle behind out_, which keeps the grant and
-  // out_ready off its adder. A segment always has at least 8 beats, so the
-  // beat after out_last is never the last one.
-  always_comb begin
-    if (segment_closing) begin
-      last_beat = 1'b0;
-    end else if (beat_pending) begin
-      last_beat = beats_counted == {seg_rows[current_seg] - 9'd1, 3'd6};
+  // out_ready off its adder. Both compares are made a cycle ahead from the
+  // count's next value, so last_beat is a single mux after the flops. A
+  // segment always has at least 8 beats, so the beat after out_last is never
+  // the last one.
+  logic [11:0] beats_next;
+  logic [11:0] last_index;
+  logic at_last;
+  logic before_last;
+
+  assign beats_next = segment_closing ? 12'd0 : beats_counted + 12'(beat_pending);
+  assign last_index = {seg_rows[current_seg] - 9'd1, 3'd7};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_last <= 1'b0;
+      before_last <= 1'b0;
     end else begin
-      last_beat = beats_counted == {seg_rows[current_seg] - 9'd1, 3'd7};
+      at_last <= beats_next == last_index;
+      before_last <= beats_next == last_index - 12'd1;
     end
   end
+
+  assign last_beat = !segment_closing && (beat_pending ? before_last : at_last);
 
   // split rows
   logic store_valid;
@@ -209,14 +221,22 @@ module softmax_merge (
   );
 
   // candidates
-  // The out_valid flop leaves reset a cycle after the logic. Nothing is sent
-  // until it can show the beat.
+  // The out_valid flop leaves reset two cycles after the logic. Nothing is
+  // sent until it can show the beat. The port reset is taken through a
+  // register here to keep the reset AND off the grant path. The only cost is
+  // a beat dropped in the cycle before the logic is cleared.
   logic out_load;
+  logic port_open;
+
+  always_ff @(posedge clk) begin
+    port_open <= port_rst_n;
+  end
+
   logic [3:0] is_final;
   logic [3:0] candidate;
   logic [3:0] slot_taken;
 
-  assign out_load = port_rst_n && (!out_valid || out_ready);
+  assign out_load = port_open && (!out_valid || out_ready);
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -297,17 +317,16 @@ module softmax_merge (
         current_seg <= first_seg;
       end
 
-      if (sending && last_beat) begin
+      // The parity turns a cycle after out_last is loaded, to keep the
+      // grant out of its path. The finished segment has no beats left, so
+      // the unit only idles for that cycle.
+      if (segment_closing) begin
         current_seg <= !current_seg;
       end
 
       beat_pending <= sending;
       segment_closing <= sending && last_beat;
-      if (segment_closing) begin
-        beats_counted <= 12'd0;
-      end else begin
-        beats_counted <= beats_counted + 12'(beat_pending);
-      end
+      beats_counted <= beats_next;
     end
   end
 

@@ -114,22 +114,34 @@ module tile_scheduler
   logic deal_valid;
   logic segment_open;
 
+  // The scan select is zero outside a scan, and it walks out of the top
+  // bit as the scan ends.
   always_ff @(posedge clk) begin
-    if (deal_state == DEAL_SCAN) begin
+    if (!rst_n) begin
+      scan_select <= 16'd0;
+    end else if (deal_state == DEAL_SCAN) begin
       scan_select <= {scan_select[14:0], 1'b0};
     end else begin
-      scan_select <= 16'd1;
+      scan_select <= {15'd0, deal_state == DEAL_IDLE && header_done};
     end
   end
 
   // The scan and the command fields share one read of the bitmap. Only drain
-  // commands are built during a scan, and they carry no document starts.
+  // commands are built during a scan, and they carry no document starts, so
+  // pick_query stays zero for them and the two one-hot selects can simply
+  // be ORed.
   logic [15:0][15:0] bitmap_words;
   logic [15:0] bitmap_select;
   logic [15:0] bitmap_bits;
 
   assign bitmap_words = doc_starts;
-  assign bitmap_select = (deal_state == DEAL_SCAN) ? scan_select : pick_query;
+  assign bitmap_select = scan_select | pick_query;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (scan_select == 16'd0 || pick_query == 16'd0);
+    end
+  end
 
   always_comb begin
     bitmap_bits = '0;
@@ -154,7 +166,7 @@ module tile_scheduler
 
     clock_gate u_gate (
       .clk(clk),
-      .enable((deal_state == DEAL_SCAN) & scan_select[block]),
+      .enable(scan_select[block]),
       .test_enable(scan_en),
       .gated_clk(block_clock)
     );
@@ -535,7 +547,7 @@ module tile_scheduler
   // The part index is kept until the product is done.
   always_ff @(posedge clk) begin
     pick <= candidate[grant_part];
-    pick_query <= 16'd1 << candidate[grant_part].qblock;
+    pick_query <= {16{grant_any & ~candidate[grant_part].drain}} & (16'd1 << candidate[grant_part].qblock);
     pick_key <= 16'd1 << candidate[grant_part].kblock;
     if (grant_any) begin
       pick_part <= grant_part;
@@ -578,6 +590,26 @@ module tile_scheduler
     built.sv = pick.drain ? FP32_ZERO : value_scale;
   end
 
+  // The product is registered once before the command registers, because
+  // its rounding and the route to the partitions do not fit one cycle. y
+  // holds from done until the next start, and the next grant comes a cycle
+  // after done at the earliest, so pick_part still names the finishing
+  // partition here.
+  logic [31:0] product_q;
+  logic product_ready;
+
+  always_ff @(posedge clk) begin
+    product_q <= product;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_ready <= 1'b0;
+    end else begin
+      product_ready <= sqk_done;
+    end
+  end
+
   // command registers
   assign transfer = cmd_valid & cmd_ready;
 
@@ -590,7 +622,7 @@ module tile_scheduler
     logic [31:0] sqk;
 
     assign fill = pick_valid & (pick_part == 2'(part));
-    assign finish = sqk_done & (pick_part == 2'(part));
+    assign finish = product_ready & (pick_part == 2'(part));
 
     clock_gate u_fill_gate (
       .clk(clk),
@@ -611,7 +643,7 @@ module tile_scheduler
     end
 
     always_ff @(posedge finish_clock) begin
-      sqk <= fields.drain ? FP32_ZERO : product;
+      sqk <= fields.drain ? FP32_ZERO : product_q;
     end
 
     always_comb begin

@@ -33,7 +33,8 @@ module apb_regs_tb #(
     .scan_mode(1'b0),
     .port_n(port_n),
     .logic_n(logic_n),
-    .partition_n()
+    .partition_n(),
+    .sampled_n()
   );
 
   reset_sync u_apb_reset (
@@ -42,7 +43,8 @@ module apb_regs_tb #(
     .scan_mode(1'b0),
     .port_n(apb_port_n),
     .logic_n(apb_logic_n),
-    .partition_n()
+    .partition_n(),
+    .sampled_n()
   );
 
   // APB and core status
