@@ -1,0 +1,185 @@
+# diamantina-attn build, one folder a level under build/
+#
+# A stage reruns when the hash of its inputs changes, not their dates: each
+# build/LEVEL/STAGE.hash is rewritten only when the hashes differ.
+
+NUM_CORES := 8
+PARTITION := attn_partition
+TOP := diamantina_attn
+
+# partition outline (um), from the first synthesis at 53% utilisation
+PARTITION_WIDTH := 232
+PARTITION_HEIGHT := 136
+
+# target density of global placement
+PARTITION_DENSITY := 0.60
+TOP_DENSITY := 0.60
+
+# top strips beside the partition cluster (um)
+TOP_WEST_WIDTH := 100
+TOP_EAST_WIDTH := 50
+
+# The platform overwrites DONT_USE_CELLS, so it goes on make's command line.
+# DFFHQx4 and the asynchronous flop have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQNx1_*
+
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_PARTITION := $(sort $(wildcard rtl/partition/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+
+OPENROAD = DESIGN=$* OUT=build/$* PARTITION_OUT=build/$(PARTITION) \
+           PARTITION_WIDTH=$(PARTITION_WIDTH) PARTITION_HEIGHT=$(PARTITION_HEIGHT) \
+           TOP_WEST_WIDTH=$(TOP_WEST_WIDTH) TOP_EAST_WIDTH=$(TOP_EAST_WIDTH) \
+           PLACE_DENSITY=$(if $(filter $(PARTITION),$*),$(PARTITION_DENSITY),$(TOP_DENSITY)) \
+           openroad -exit -no_init -threads $(NUM_CORES)
+
+# Stage logs must not hold a warning that a constraint matched nothing.
+UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|no valid objects)
+
+define hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define orfs_synth
+	rm -rf build/$*/orfs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$*.mk WORK_HOME=$(CURDIR)/build/$*/orfs \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' do-yosys-canonicalize do-yosys
+	cp build/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
+	cp build/$*/orfs/reports/asap7/$*/base/synth_stat.txt build/$*/synth_stat.txt
+endef
+
+define stage
+	@date +%s > build/$*/$(1).start
+	$(OPENROAD) -log build/$*/$(1).log $(2)
+	@! grep -E '$(UNMATCHED)' build/$*/$(1).log
+	@echo "$(1) $$(( $$(date +%s) - $$(cat build/$*/$(1).start) )) s" >> build/$*/times.txt
+endef
+
+.PHONY: all ci-function synth-partition floorplan-partition pdn-partition scan-partition global-partition \
+        place-partition views-partition synth-top floorplan-top pdn-top scan-top global-top place-top \
+        check-floorplan check-floorplan-faults ci ci-flow ci-signoff ci-check FORCE
+
+all: place-partition place-top
+
+synth-partition: build/$(PARTITION)/synth.v
+floorplan-partition: build/$(PARTITION)/floorplan.odb
+pdn-partition: build/$(PARTITION)/pdn.odb
+scan-partition: build/$(PARTITION)/scan.odb
+global-partition: build/$(PARTITION)/global.odb
+place-partition: build/$(PARTITION)/place.odb runs/$(PARTITION).place.png
+views-partition: build/$(PARTITION)/$(PARTITION).lef
+
+synth-top: build/$(TOP)/synth.v
+floorplan-top: build/$(TOP)/floorplan.odb
+pdn-top: build/$(TOP)/pdn.odb
+scan-top: build/$(TOP)/scan.odb
+global-top: build/$(TOP)/global.odb
+place-top: build/$(TOP)/place.odb runs/$(TOP).place.png
+
+# synthesis
+build/$(PARTITION)/synth.hash: SETTINGS = $(DONT_USE)
+build/$(PARTITION)/synth.hash: flow/$(PARTITION).mk $(RTL_COMMON) $(RTL_PARTITION) FORCE
+	$(hash)
+
+build/$(TOP)/synth.hash: SETTINGS = $(DONT_USE)
+build/$(TOP)/synth.hash: flow/$(TOP).mk flow/$(TOP).canonicalize.tcl $(RTL_COMMON) $(RTL_PARTITION) $(RTL_TOP) FORCE
+	$(hash)
+
+build/%/synth.v: build/%/synth.hash
+	$(orfs_synth)
+
+# floorplan, power grid, scan flops
+build/%/floorplan.hash: SETTINGS = $(PARTITION_WIDTH) $(PARTITION_HEIGHT) $(TOP_WEST_WIDTH) $(TOP_EAST_WIDTH)
+build/%/floorplan.hash: build/%/synth.v flow/setup.tcl flow/%.floorplan.tcl constraints/%.func.sdc FORCE
+	$(hash)
+
+build/$(TOP)/floorplan.hash: build/$(PARTITION)/$(PARTITION).lef build/$(PARTITION)/$(PARTITION)_slow.lib
+
+build/%/floorplan.odb: build/%/floorplan.hash
+	$(call stage,floorplan,flow/$*.floorplan.tcl)
+
+build/%/pdn.hash: build/%/floorplan.odb flow/setup.tcl flow/%.pdn.tcl FORCE
+	$(hash)
+
+build/%/pdn.odb: build/%/pdn.hash
+	$(call stage,pdn,flow/$*.pdn.tcl)
+
+build/%/scan.hash: build/%/pdn.odb flow/setup.tcl flow/scan_swap.tcl FORCE
+	$(hash)
+
+build/%/scan.odb: build/%/scan.hash
+	$(call stage,scan,flow/scan_swap.tcl)
+
+# placement
+build/%/global.hash: SETTINGS = $(PARTITION_DENSITY) $(TOP_DENSITY)
+build/%/global.hash: build/%/scan.odb flow/setup.tcl flow/global_place.tcl flow/%.pins.tcl flow/scan_stitch.tcl constraints/%.func.sdc FORCE
+	$(hash)
+
+build/$(TOP)/global.hash: flow/$(TOP).forward.tcl
+
+build/%/global.odb: build/%/global.hash
+	$(call stage,global,flow/global_place.tcl)
+
+build/%/place.hash: build/%/global.odb flow/setup.tcl flow/place.tcl constraints/%.func.sdc FORCE
+	$(hash)
+
+build/%/place.odb: build/%/place.hash
+	$(call stage,place,flow/place.tcl)
+
+runs/%.place.png: build/%/place.odb flow/image.py
+	DESIGN=$* OUT=build/$* openroad -python -exit flow/image.py
+
+# partition views for the top, one corner a session
+build/$(PARTITION)/views.hash: build/$(PARTITION)/place.odb flow/setup.tcl flow/views.tcl constraints/$(PARTITION).func.sdc FORCE
+	$(hash)
+
+build/$(PARTITION)/$(PARTITION).lef build/$(PARTITION)/$(PARTITION)_slow.lib &: build/$(PARTITION)/views.hash
+	for corner in SS TT FF; do \
+	  DESIGN=$(PARTITION) OUT=build/$(PARTITION) CORNER=$$corner ATTN_TIMING_VIEWS=1 \
+	    openroad -exit -no_init -threads $(NUM_CORES) -log build/$(PARTITION)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+
+# checks
+CHECK_FLOORPLAN = openroad -python -exit flow/check_floorplan.py
+
+check-floorplan: build/$(PARTITION)/place.odb build/$(TOP)/place.odb
+	$(CHECK_FLOORPLAN) $(PARTITION) build/$(PARTITION)/place.odb
+	$(CHECK_FLOORPLAN) $(TOP) build/$(TOP)/place.odb
+
+# The check must catch a macro turned, a pin moved, a chain cut and a keep-out or utilisation broken.
+check-floorplan-faults: build/$(PARTITION)/place.odb
+	$(CHECK_FLOORPLAN) --faults $(PARTITION) build/$(PARTITION)/place.odb
+
+# CI: the partition through global placement, both levels' constraints, and the floorplan check
+ci: ci-function ci-flow ci-signoff ci-check
+
+# model, arithmetic and reset checks, then the bench and its mutants at both levels
+ci-function:
+	python3 tb/list_rtl.py --check
+	python3 model/gen_tables.py --check
+	python3 model/check_deal.py
+	python3 model/selftest.py
+	bash tests/fp/run.sh
+	bash tests/top/run.sh
+	bash tests/xcheck/run.sh
+	bash tests/xcheck/fault.sh
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out build/signoff/ci_$(PARTITION) -j $(NUM_CORES)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci_$(TOP) -j $(NUM_CORES)
+
+ci-flow: build/$(PARTITION)/global.odb
+
+ci-signoff: build/$(PARTITION)/global.odb build/$(TOP)/synth.v
+	signoff run signoff/$(PARTITION).toml --early build/$(PARTITION)/global.odb
+	signoff run signoff/$(TOP).toml --early build/$(TOP)/synth.v
+
+ci-check: build/$(PARTITION)/global.odb
+	$(CHECK_FLOORPLAN) $(PARTITION) build/$(PARTITION)/global.odb
+	$(CHECK_FLOORPLAN) --faults $(PARTITION) build/$(PARTITION)/global.odb
+
+FORCE:
+
+# Keep every stage's output and hash, and drop a target whose recipe failed.
+.SECONDARY:
+.DELETE_ON_ERROR:

@@ -1,0 +1,38 @@
+# attn_partition, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test inputs
+# Functional mode runs with the scan enable low, so the scan muxes pass D and the clock gates obey their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM macros come with a typical view only, so they carry twice the cells' derate.
+foreach macro {fakeram7_64x256 fakeram_256x64 fakeregfile_64x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# drivers and loads
+# The block's timing views are written with no driving cell, because write_timing_model would add it to every arc.
+if {![info exists ::env(ATTN_TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# partition pins, 65% of the period outside
+set inputs [all_inputs -no_clocks]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 591 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 591 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,22 @@
+# attn_partition pins on M4: inputs west and outputs east, beside no macro
+
+proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
+proc clear_range {edge_x} {
+  set bottom [microns [[[ord::get_db_block] getCoreArea] yMin]]
+  set top [microns [[[ord::get_db_block] getCoreArea] yMax]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {abs([microns [$box xMin]] - $edge_x) > 20 && abs([microns [$box xMax]] - $edge_x) > 20} continue
+    if {[microns [$box yMin]] - $bottom > $top - [microns [$box yMax]]} {
+      set top [expr {min($top, [microns [$box yMin]] - 2)}]
+    } else {
+      set bottom [expr {max($bottom, [microns [$box yMax]] + 2)}]
+    }
+  }
+  return "$bottom-$top"
+}
+set_io_pin_constraint -direction input -region left:[clear_range 0]
+set_io_pin_constraint -direction output -region right:[clear_range [microns [[[ord::get_db_block] getDieArea] xMax]]]
+place_pins -hor_layers M4 -ver_layers M5
+

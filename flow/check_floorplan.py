@@ -1,0 +1,344 @@
+"""Floorplan and scan targets of a placed level, and the flow settings behind them."""
+
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+UTILISATION = 53.0
+UTILISATION_TOLERANCE = 3.0
+NORTH_SHARE = 0.12
+PIN_CHANNEL = (4.0, 8.0)
+PARTITION_CHANNEL = 12.0
+SRAMS = ("fakeram7_64x256", "fakeram_256x64", "fakeregfile_64x64", "fakeram_256x128", "fakeram7_256x256")
+LEVELS = {
+    "attn_partition": {"chains": {"clk": range(8)}, "asynchronous": (), "top_layer": "M5", "supply_layer": "M5"},
+    "diamantina_attn": {"chains": {"clk": range(4), "apb_clk": [4]}, "asynchronous": ("rst_n", "apb_rst_n"),
+                        "top_layer": "M7", "supply_layer": "M9"},
+}
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def layer_number(name):
+    return int(name[1:])
+
+
+class Report:
+    def __init__(self):
+        self.failed = {}
+
+    def check(self, name, ok, message):
+        if not ok:
+            self.failed.setdefault(name, []).append(message)
+
+    def print(self):
+        for name, messages in sorted(self.failed.items()):
+            for message in messages[:5]:
+                print(f"FAIL {name}: {message}")
+            if len(messages) > 5:
+                print(f"FAIL {name}: ... {len(messages) - 5} more")
+
+
+def sram_pairs(block, report):
+    srams = [inst for inst in block.getInsts() if inst.getMaster().getName() in SRAMS]
+    # SRAMs of a kind with several copies come in facing pairs, half of them mirrored
+    for kind in SRAMS:
+        copies = [inst.getOrient() for inst in srams if inst.getMaster().getName() == kind]
+        if len(copies) > 1:
+            report.check("orientation", copies.count("MY") == copies.count("R0") == len(copies) // 2,
+                         f"{kind}: {copies.count('MY')} MY and {copies.count('R0')} R0 of {len(copies)}")
+    for inst in srams:
+        orient = inst.getOrient()
+        report.check("orientation", orient in ("R0", "MY"), f"{inst.getName()} is {orient}")
+        box = inst.getBBox()
+        # pins on the west edge for R0, on the east edge for MY
+        pin_x = box.xMin() if orient == "R0" else box.xMax()
+        channel = None
+        partner = None
+        for other in srams:
+            if other is inst:
+                continue
+            other_box = other.getBBox()
+            if other_box.yMax() <= box.yMin() or other_box.yMin() >= box.yMax():
+                continue
+            if orient == "R0" and other_box.xMax() <= pin_x:
+                gap = pin_x - other_box.xMax()
+            elif orient == "MY" and other_box.xMin() >= pin_x:
+                gap = other_box.xMin() - pin_x
+            else:
+                continue
+            if channel is None or gap < channel:
+                channel, partner = gap, other
+        if channel is not None:
+            channel = microns(block, channel)
+            report.check("orientation", channel >= PIN_CHANNEL[0],
+                         f"{inst.getName()} has {channel:.2f} um in front of its pins")
+        if orient == "MY":
+            facing = partner is not None and partner.getOrient() == "R0" and channel <= PIN_CHANNEL[1]
+            report.check("orientation", facing, f"{inst.getName()} (MY) faces no R0 macro across a pin channel")
+
+
+def partitions(block, report):
+    found = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == "attn_partition"}
+    report.check("partitions", sorted(found) == [f"u_partition_{index}" for index in range(4)],
+                 f"partition instances {sorted(found)}")
+    if len(found) != 4:
+        return
+    centre = {name: ((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2, (inst.getBBox().yMin() + inst.getBBox().yMax()) / 2)
+              for name, inst in found.items()}
+    for name, inst in found.items():
+        report.check("partitions", inst.getOrient() == "R0", f"{name} is {inst.getOrient()}")
+    report.check("partitions", centre["u_partition_0"][0] < centre["u_partition_1"][0]
+                 and centre["u_partition_2"][0] < centre["u_partition_3"][0]
+                 and centre["u_partition_0"][1] > centre["u_partition_2"][1]
+                 and centre["u_partition_1"][1] > centre["u_partition_3"][1],
+                 "partitions not in the order 0 north-west, 1 north-east, 2 south-west, 3 south-east")
+    west = found["u_partition_0"].getBBox()
+    east = found["u_partition_1"].getBBox()
+    south = found["u_partition_2"].getBBox()
+    for gap, label in ((east.xMin() - west.xMax(), "vertical"), (west.yMin() - south.yMax(), "horizontal")):
+        report.check("partitions", 0 < microns(block, gap) <= PARTITION_CHANNEL,
+                     f"{label} channel of {microns(block, gap):.2f} um")
+
+
+def pins(block, level, report):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    top_layer = LEVELS[level]["top_layer"]
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        pins_of = bterm.getBPins()
+        if not pins_of:
+            report.check("pins", False, f"{name} is not placed")
+            continue
+        box = pins_of[0].getBBox()
+        layer = pins_of[0].getBoxes()[0].getTechLayer().getName()
+        report.check("layers", layer_number(layer) <= layer_number(top_layer), f"{name} on {layer}")
+        if box.xMin() <= die.xMin():
+            side = "west"
+        elif box.xMax() >= die.xMax():
+            side = "east"
+        elif box.yMax() >= die.yMax():
+            side = "north"
+        else:
+            side = "south"
+        if level == "attn_partition":
+            wanted = "west" if bterm.getIoType() == "INPUT" else "east"
+            report.check("pins", layer == "M4", f"{name} on {layer}, not M4")
+        elif name.startswith("in_"):
+            wanted = "west"
+        elif name.startswith(("out_", "fwd_")):
+            wanted = "east"
+        else:
+            wanted = "north"
+        report.check("pins", side == wanted, f"{name} on the {side} edge, not {wanted}")
+        if side in ("west", "east"):
+            # below the north strip, and never beside a macro
+            report.check("pins", core.yMin() <= box.yMin() and box.yMax() <= core.yMax(),
+                         f"{name} outside the core rows at y = {microns(block, box.yMin()):.2f}")
+            for inst in block.getInsts():
+                if not inst.getMaster().isBlock():
+                    continue
+                macro = inst.getBBox()
+                near = min(abs(macro.xMin() - box.xMax()), abs(box.xMin() - macro.xMax()))
+                beside = macro.yMin() < box.yMax() and box.yMin() < macro.yMax()
+                report.check("pins", not (beside and microns(block, near) < 5.0),
+                             f"{name} beside macro {inst.getName()}")
+
+
+def north_strip(block, report):
+    die = block.getDieArea()
+    limit = die.yMax() - NORTH_SHARE * die.dy()
+    report.check("keepout", block.getCoreArea().yMax() <= limit, "core rows reach into the north strip")
+    for inst in block.getInsts():
+        if inst.getBBox().yMax() > limit:
+            report.check("keepout", False, f"{inst.getName()} reaches into the north strip")
+
+
+def utilisation(block, report):
+    core = block.getCoreArea()
+    used = 0
+    for inst in block.getInsts():
+        used += inst.getBBox().getDX() * inst.getBBox().getDY()
+    percent = 100.0 * used / core.area()
+    print(f"utilisation {percent:.1f}%")
+    report.check("utilisation", abs(percent - UTILISATION) <= UTILISATION_TOLERANCE,
+                 f"{percent:.1f}% against {UTILISATION:.0f}% +/- {UTILISATION_TOLERANCE:.0f}")
+
+
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_port(net):
+    while net is not None:
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = driver_of(net)
+        if driver is None:
+            return ""
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif re.match(r"(BUF|INV|HB)", master):
+            net = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()][0].getNet()
+        else:
+            return ""
+    return ""
+
+
+def reached(net):
+    """Pins and ports that a net reaches through buffers and inverters."""
+    pins, ports, nets = [], [], [net]
+    while nets:
+        net = nets.pop()
+        ports += [bterm.getName() for bterm in net.getBTerms()]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
+                nets += [term.getNet() for term in inst.getITerms() if term.isOutputSignal() and term.getNet()]
+            else:
+                pins.append(iterm)
+    return pins, ports
+
+
+def chains(block, level, report):
+    flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    seen = set()
+    for port, indexes in LEVELS[level]["chains"].items():
+        for index in indexes:
+            bterm = block.findBTerm(f"scan_in[{index}]")
+            net = bterm.getNet() if bterm else None
+            length = 0
+            last = None
+            ports = []
+            while net is not None and length <= len(flops):
+                loads, ports = reached(net)
+                loads = [iterm for iterm in loads
+                         if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() in flops]
+                if len(loads) != 1:
+                    break
+                last = loads[0].getInst()
+                report.check("chains", last.getName() not in seen, f"{last.getName()} on two chains")
+                seen.add(last.getName())
+                domain = clock_port(last.findITerm("CLK").getNet())
+                report.check("chains", domain == port, f"chain {index} holds {last.getName()} clocked by '{domain}'")
+                length += 1
+                net = last.findITerm("QN").getNet()
+            report.check("chains", length > 0 and f"scan_out[{index}]" in ports,
+                         f"chain {index} does not run from scan_in to scan_out")
+            if last is not None:
+                data = last.findITerm("D").getNet()
+                source = driver_of(data)
+                while source is not None and re.match(r"(BUF|INV|HB)", source.getInst().getMaster().getName()):
+                    data = [iterm for iterm in source.getInst().getITerms() if iterm.isInputSignal()][0].getNet()
+                    source = driver_of(data)
+                first_stage = any(bterm.getName() in LEVELS[level]["asynchronous"] for bterm in data.getBTerms()) or (
+                    source is not None and source.getInst().getName() in flops
+                    and clock_port(source.getInst().findITerm("CLK").getNet()) != port)
+                report.check("chains", not first_stage, f"chain {index} ends on a synchroniser's first stage")
+            print(f"chain {index} ({port}): {length} flops")
+    report.check("chains", len(seen) == len(flops), f"{len(flops) - len(seen)} scan flops on no chain")
+
+
+def layers(block, level, report):
+    with open("flow/setup.tcl") as handle:
+        setting = re.search(r'set top_layer \[expr \{\$design eq "attn_partition" \? "(M\d)" : "(M\d)"\}\]', handle.read())
+    flow_layer = None
+    if setting:
+        flow_layer = setting.group(1) if level == "attn_partition" else setting.group(2)
+    report.check("layers", flow_layer == LEVELS[level]["top_layer"],
+                 f"the flow routes to {flow_layer}, not {LEVELS[level]['top_layer']}")
+    supply = LEVELS[level]["supply_layer"]
+    for net in block.getNets():
+        if not net.isSpecial():
+            continue
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                layer = shape.getTechLayer() if not shape.isVia() else None
+                if layer is not None and layer.getType() == "ROUTING":
+                    report.check("layers", layer_number(layer.getName()) <= layer_number(supply),
+                                 f"{net.getName()} strap on {layer.getName()}")
+    return flow_layer
+
+
+def damage(block, level):
+    """Breaks one thing for each check; every one of them must then fail."""
+    srams = [inst for inst in block.getInsts() if inst.getMaster().getName() in SRAMS]
+    for inst in srams:
+        if inst.getOrient() == "MY":
+            inst.setPlacementStatus("PLACED")
+            inst.setOrient("R0")
+            break
+    pin = block.findBTerm("scan_in[0]").getBPins()[0]
+    shape = pin.getBoxes()[0]
+    layer = shape.getTechLayer()
+    odb.dbBox.destroy(shape)
+    die = block.getDieArea()
+    odb.dbBox_create(pin, layer, die.xMin() + 10000, die.yMin(), die.xMin() + 10048, die.yMin() + 48)
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("SDFH"):
+            inst.findITerm("SI").disconnect()
+            break
+    if level == "diamantina_attn":
+        for inst in block.getInsts():
+            if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("TAPCELL"):
+                die = block.getDieArea()
+                inst.setLocation(die.xMax() // 2, die.yMax() - 2000)
+                break
+    else:
+        master = block.getDb().findMaster("fakeram7_64x256")
+        extra = odb.dbInst_create(block, master, "extra_macro")
+        extra.setLocation(block.getCoreArea().xMin(), block.getCoreArea().yMin())
+        extra.setPlacementStatus("PLACED")
+    return {"orientation", "pins", "chains"} | ({"keepout"} if level == "diamantina_attn" else {"utilisation"})
+
+
+def main(arguments):
+    faults = "--faults" in arguments
+    arguments = [argument for argument in arguments if argument != "--faults"]
+    if len(arguments) != 2 or arguments[0] not in LEVELS:
+        print("usage: check_floorplan.py [--faults] LEVEL ODB")
+        return 2
+    level, path = arguments
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(path)
+    block = design.getBlock()
+
+    expected = damage(block, level) if faults else set()
+    report = Report()
+    sram_pairs(block, report)
+    pins(block, level, report)
+    chains(block, level, report)
+    layers(block, level, report)
+    if level == "attn_partition":
+        utilisation(block, report)
+    else:
+        partitions(block, report)
+        north_strip(block, report)
+    report.print()
+
+    if faults:
+        missed = expected - set(report.failed)
+        for name in sorted(missed):
+            print(f"FAIL {name}: the damaged design passed this check")
+        print(f"faults: {len(expected) - len(missed)} of {len(expected)} caught")
+        return 1 if missed else 0
+    print(f"{level}: {'FAIL' if report.failed else 'PASS'}")
+    return 1 if report.failed else 0
+
+
+sys.exit(main(sys.argv[1:]))

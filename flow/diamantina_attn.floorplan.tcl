@@ -1,0 +1,98 @@
+# diamantina_attn floorplan: outline, partitions, macros, keep-outs and taps
+
+source flow/setup.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+read_lef $::env(PARTITION_OUT)/attn_partition.lef
+read_verilog $out/synth.v
+link_design $design
+read_sdc constraints/$design.func.sdc
+
+proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+}
+proc size_of {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+# outline from the partitions and the strips beside them
+lassign [size_of attn_partition] partition_width partition_height
+set partition_channel 12.0
+set west_width $::env(TOP_WEST_WIDTH)
+set east_width $::env(TOP_EAST_WIDTH)
+set margin 2.16
+set cluster_width [expr {2 * $partition_width + $partition_channel}]
+set cluster_height [expr {2 * $partition_height + $partition_channel}]
+
+# The north 12% of the die holds only pins, routing and straps, so the core stops below it.
+set north_share 0.12
+set core_top [expr {$margin + $cluster_height + $margin}]
+set die_height [expr {$core_top / (1.0 - $north_share)}]
+set die_width [expr {2 * $margin + $west_width + $cluster_width + $east_width}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+
+# partitions, 2 x 2 and all R0 so that data runs west to east through each
+# place_macro rounds up to the pin grid, so the channels are asked one M4 pitch narrower.
+set cluster_left [expr {$core_left + $west_width}]
+foreach index {0 1 2 3} column {0 1 0 1} row {1 1 0 0} {
+  set x [expr {$cluster_left + $column * ($partition_width + $partition_channel - 0.048)}]
+  set y [expr {$core_bottom + $row * ($partition_height + $partition_channel - 0.048)}]
+  place_macro -macro_name u_partition_$index -location [list $x $y] -orientation R0
+}
+
+# Every SRAM has its pins on its west edge, so pairs face each other (MY, then R0) across one pin channel.
+set channel 6.0
+
+# K/V banks in the west strip, two rows of two facing pairs back to back, with the scheduler above them
+set banks [instances_of fakeram_256x128]
+lassign [size_of fakeram_256x128] bank_width bank_height
+set block_width [expr {4 * $bank_width + 2 * $channel}]
+set bank_left [expr {$core_left + ($west_width - $block_width) / 2.0}]
+foreach bank $banks index {0 1 2 3 4 5 6 7} {
+  set position [expr {$index % 4}]
+  set x [expr {$bank_left + $position * $bank_width + ($position >= 1) * $channel + ($position >= 3) * $channel}]
+  set y [expr {$core_bottom + ($index / 4) * ($bank_height + $channel)}]
+  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation [expr {$position % 2 ? "R0" : "MY"}]
+}
+
+# merge macros flush with the east edge of the core, pins facing the partitions, at the north end
+# Their rows are rounded down to the row grid, so that place_macro never lifts them into the north strip.
+set partial [lindex [instances_of fakeram7_256x256] 0]
+set stats [lindex [instances_of fakeregfile_64x64] 0]
+lassign [size_of fakeram7_256x256] partial_width partial_height
+lassign [size_of fakeregfile_64x64] stats_width stats_height
+set row_height 0.27
+set partial_y [expr {$core_bottom + floor(($core_top - $partial_height - $core_bottom) / $row_height) * $row_height}]
+set stats_y [expr {$core_bottom + floor(($partial_y - $channel - $stats_height - $core_bottom) / $row_height) * $row_height}]
+place_macro -macro_name [$partial getName] -location [list [expr {$core_right - $partial_width}] $partial_y] -orientation R0
+place_macro -macro_name [$stats getName] -location [list [expr {$core_right - $stats_width}] $stats_y] -orientation R0
+
+# taps, with rows cut half a channel beside every macro
+# A pin channel then holds no row at all: a short row there would be missed by the M5 straps and stay unpowered.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x [expr {$channel / 2.0}] -halo_width_y 2
+
+report_design_area
+write_db $out/floorplan.odb

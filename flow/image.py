@@ -1,0 +1,65 @@
+# Placement picture of a level for the run records: cell density in grey, SRAMs green, partitions blue,
+# the core outline red
+
+import os
+import struct
+import zlib
+
+from openroad import Design, Tech
+
+tech = Tech()
+design = Design(tech)
+design.readDb(os.path.join(os.environ["OUT"], "place.odb"))
+block = design.getBlock()
+
+die = block.getDieArea()
+scale = block.getDbUnitsPerMicron()
+zoom = 2 if os.environ["DESIGN"] == "attn_partition" else 1
+width = die.dx() // scale + 1
+height = die.dy() // scale + 1
+density = [[0.0] * width for _ in range(height)]
+colour = {}
+
+for inst in block.getInsts():
+    box = inst.getBBox()
+    master = inst.getMaster()
+    left, right = box.xMin() // scale, box.xMax() // scale
+    bottom, top = box.yMin() // scale, box.yMax() // scale
+    if master.isBlock():
+        for y in range(bottom, min(top, height - 1) + 1):
+            for x in range(left, min(right, width - 1) + 1):
+                colour[(x, y)] = (120, 200, 90) if master.getName() != "attn_partition" else (70, 110, 170)
+        continue
+    area = box.getDX() * box.getDY() / (scale * scale)
+    density[min(bottom, height - 1)][min(left, width - 1)] += area
+
+# core outline, whose top edge at the top level is the north strip's
+core = block.getCoreArea()
+for x in range(core.xMin() // scale, core.xMax() // scale + 1):
+    colour[(x, core.yMax() // scale)] = (220, 60, 60)
+    colour[(x, core.yMin() // scale)] = (220, 60, 60)
+for y in range(core.yMin() // scale, core.yMax() // scale + 1):
+    colour[(core.xMin() // scale, y)] = (220, 60, 60)
+    colour[(core.xMax() // scale, y)] = (220, 60, 60)
+
+rows = []
+for y in range(height - 1, -1, -1):
+    row = bytearray([0])
+    for x in range(width):
+        if (x, y) in colour:
+            pixel = bytes(colour[(x, y)])
+        else:
+            level = int(255 * min(1.0, density[y][x]))
+            pixel = bytes((level, level, level))
+        row += pixel * zoom
+    rows += [bytes(row)] * zoom
+
+
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+
+png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", zoom * width, zoom * height, 8, 2, 0, 0, 0))
+png += chunk(b"IDAT", zlib.compress(b"".join(rows), 9)) + chunk(b"IEND", b"")
+with open(os.path.join("runs", os.environ["DESIGN"] + ".place.png"), "wb") as handle:
+    handle.write(png)

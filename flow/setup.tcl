@@ -1,0 +1,40 @@
+# Libraries and settings shared by every OpenROAD stage
+
+set design $::env(DESIGN)
+set out $::env(OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+if {$design eq "attn_partition"} {
+  set macros {fakeram7_64x256 fakeram_256x64 fakeregfile_64x64}
+} else {
+  set macros {fakeram_256x128 fakeram7_256x256 fakeregfile_64x64}
+}
+
+# libraries, LVT first
+source $platform/liberty_suppressions.tcl
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+if {$design eq "diamantina_attn"} {
+  set views [expr {$corner eq "FF" ? "fast" : ($corner eq "TT" ? "typ" : "slow")}]
+  read_liberty $::env(PARTITION_OUT)/attn_partition_$views.lib
+}
+
+# Flops without a scan twin stay out, so that every register can be swapped for SDFH.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQNx1_*}
+
+# routing: M1 to M5 in the partition, M1 to M7 at the top, signals from M2
+set top_layer [expr {$design eq "attn_partition" ? "M5" : "M7"}]
+proc set_layers {} {
+  global top_layer
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+}

@@ -1,0 +1,45 @@
+Run records
+===========
+
+Each decisive run of the layout flow has a record in this folder, with the
+tool's own lines, what we concluded and what we changed. The figures are
+taken after the stage named, at the SS corner with ideal clocks, so hold is
+not judged yet and no routing has been done (DRC reads n/a). Overflow is
+global placement's final density overflow, with its weighted routing
+congestion after the slash. Area is the design area that OpenROAD reports,
+macros and taps included, with the utilisation of the core.
+
+======================= ========================== ========= ========== ===== ============== ===== ====================
+run                     stage                      WNS (ps)  TNS (ns)   hold  overflow       DRC   area (um2)
+======================= ========================== ========= ========== ===== ============== ===== ====================
+partition, first RTL    placement, 224 x 132       -19.4     -0.05      n/a   n/r            n/a   15,112 (53%)
+partition, second RTL   placement, 224 x 132       -122.6    -23.53     n/a   0.099 / 1.36   n/a   16,345 (57%)
+partition, third RTL    placement, 232 x 136       -43.6     -0.24      n/a   0.099 / 1.34   n/a   16,404 (53%)
+partition, fourth RTL   placement, 232 x 136       -177.6    -23.87     n/a   0.099 / 1.40   n/a   16,597 (54%)
+top, first RTL          global placement           stopped   n/a        n/a   n/r            n/a   n/r
+top, second RTL         global placement           -843.5    -456.83    n/a   0.188 / 1.13   n/a   152,730 (85%)
+top, second RTL         placement                  stopped   n/a        n/a   0.188 / 1.13   n/a   n/a
+top, third RTL          placement                  -358.2    -5.44      n/a   0.100 / 1.16   n/a   149,213 (83%)
+top, fourth RTL         placement                  -488.2    -23.66     n/a   0.099 / 1.16   n/a   149,045 (83%)
+======================= ========================== ========= ========== ===== ============== ===== ====================
+
+n/r: not recorded, because the log of that run was overwritten by the next.
+
+Records
+-------
+
+``partition_outline``
+  The first synthesis and the outline derived from it.
+``partition_place``
+  The three partition placements, the shared arithmetic select and the
+  ``res_ready`` path.
+``top_reset_inputs``
+  The reset pins that the first top run left unconstrained.
+``top_place``
+  The top's placement, its failing merge paths and the detailed placement
+  stop.
+
+The pictures ``attn_partition.place.png`` and ``diamantina_attn.place.png``
+show the last placement of each level (``make place-partition``, ``make
+place-top``): cell density in grey, SRAMs green, partitions blue and the core
+outline red, at 2 pixels a micron for the partition and 1 for the top.
