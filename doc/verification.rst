@@ -158,15 +158,38 @@ question for the specification's owner rather than a tolerance for the RTL.
 Other checks
 ------------
 
-``tests/xcheck/run.sh`` builds the RTL of ``design.json`` with the macro
-models under Icarus (four-state) and runs ``tests/xcheck/xcheck_tb.sv``. After
+``tests/xcheck/run.sh`` has Yosys elaborate the RTL of ``design.json`` into
+plain Verilog (processes into registers and multiplexers, which keep the
+RTL's unknowns), builds it with the macro models under Icarus (four-state) and
+runs ``tests/xcheck/xcheck_tb.sv``. After
 both resets it reads three registers, sends a bad header and a one-token
 segment, and samples ``in_ready``, ``out_valid``, ``out_last``,
 ``fwd_valid``, ``apb_pready`` and ``apb_pslverr`` at every falling edge for
 4,000 cycles. It exits non-zero when any of them is unknown, when Icarus is
-missing or when the build fails. It was seen to fail on a stand-in top whose
-``out_last`` register had no reset. Icarus 13 cannot yet elaborate the top's
-RTL, so the run on the real top is an open item in ``tb/pending``.
+missing or when the build fails. It passes on the real top (4,306 core and
+387 APB cycles checked), and ``tests/xcheck/fault.sh`` shows it failing when
+the merge's ``out_last`` register loses its reset.
 
 ``tb/list_rtl.py --write`` keeps the file lists of both design files current
 as RTL is added, and ``--check`` fails when they are out of date.
+
+Mutant survivors
+----------------
+
+The last mutants run of the top (``signoff run signoff/diamantina_attn.toml
+--only mutants``, on the working tree between commits ``16ebb42`` and ``483ffa0``) caught 26 of 30 and 18
+of 20 in control logic, which passes the bar. These survivors still need
+better tests:
+
+==== ================================================ ==========================================================
+no.  mutant                                           why the bench misses it, as far as we can tell
+==== ================================================ ==========================================================
+0    ``value_accumulator`` ``next_active[1]`` stuck   a bank read that is always enabled returns the same data
+     at 1 in the read enable                          when its result is not used
+10   ``result_buffer`` ``row_count[0]`` stuck at 1    the row queue never fills in the bench's traffic
+23   ``fp32_less`` saturated input, bit 7 stuck at 0  needs two scores that both read as the saturated value;
+                                                      the odd-scale segment added since may catch it
+27   partition 3, output bank 3 ``we`` stuck at 1     needs a check that a read cycle does not write
+90   ``softmax_stats`` ``start`` inverted             not yet understood
+96   ``softmax_stats`` write step compare stuck at 1  not yet understood
+==== ================================================ ==========================================================
