@@ -58,7 +58,9 @@ module softmax_merge (
     logic odd_seg;
     logic [31:0] odd_stat;
 
-    assign take = res_valid[p] && res_ready[p];
+    logic ready_held;
+
+    assign take = res_valid[p] && ready_held;
     assign take_even = take && !res_beat[p][0];
     assign take_odd = take && res_beat[p][0];
 
@@ -73,10 +75,21 @@ module softmax_merge (
       if (!rst_n) begin
         even_full <= 1'b0;
         odd_full <= 1'b0;
-        res_ready[p] <= 1'b0;
+        ready_held <= 1'b0;
       end else begin
         even_full <= even_full_next;
         odd_full <= odd_full_next;
+        ready_held <= !(even_full_next && odd_full_next);
+      end
+    end
+
+    // The copy that drives the partition's pin is kept apart from the one
+    // used here, so placement can put each beside its own loads.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        res_ready[p] <= 1'b0;
+      end else begin
         res_ready[p] <= !(even_full_next && odd_full_next);
       end
     end
