@@ -176,20 +176,27 @@ as RTL is added, and ``--check`` fails when they are out of date.
 Mutant survivors
 ----------------
 
-The last mutants run of the top (``signoff run signoff/diamantina_attn.toml
---only mutants``, on the working tree between commits ``16ebb42`` and ``483ffa0``) caught 26 of 30 and 18
-of 20 in control logic, which passes the bar. These survivors still need
-better tests:
+``make ci`` runs the mutants at both levels. The partition's draw (from its
+own modules, tested where it stands) passes with three survivors. The top's
+draw catches 25 of 30 over all modules, one short of the bar, and 18 of 20 in
+control logic, so it stands as an open item in ``tb/pending``. The survivors
+of the runs on commit ``d62cc21`` are below. Each needs a better test.
 
-==== ================================================ ==========================================================
-no.  mutant                                           why the bench misses it, as far as we can tell
-==== ================================================ ==========================================================
-0    ``value_accumulator`` ``next_active[1]`` stuck   a bank read that is always enabled returns the same data
-     at 1 in the read enable                          when its result is not used
-10   ``result_buffer`` ``row_count[0]`` stuck at 1    the row queue never fills in the bench's traffic
-23   ``fp32_less`` saturated input, bit 7 stuck at 0  needs two scores that both read as the saturated value;
-                                                      the odd-scale segment added since may catch it
-27   partition 3, output bank 3 ``we`` stuck at 1     needs a check that a read cycle does not write
-90   ``softmax_stats`` ``start`` inverted             not yet understood
-96   ``softmax_stats`` write step compare stuck at 1  not yet understood
-==== ================================================ ==========================================================
+===================================================== ==========================================================
+mutant                                                what the bench misses, as far as we can tell
+===================================================== ==========================================================
+``value_accumulator``: ``next_active[1]`` stuck at 1  an extra bank read whose data is never used
+in the read enable (top); ``read_now`` inverted in
+the bank enable (partition)
+``result_buffer``: ``row_count[0]`` stuck at 1        the row queue never fills in the bench's traffic
+``kv_forward``: ``read_select[2]`` stuck at 1 while   needs ``fwd_ready`` low with beats queued behind the
+``fwd_ready`` is low                                  output register; the backpressure run stalls only once
+``fp32_less``: saturated input, bit 7 stuck at 0      needs two scores that both saturate in one row
+output bank 3 of partition 3: ``we`` stuck at 1       needs a check that a read cycle writes nothing back
+``fp32_add`` (partition): a zero-exponent test bit    needs an addend that is denormal or zero with a
+stuck at 0                                            nonzero mantissa field
+``value_accumulator``: ``next_step[5]`` stuck at 1    not yet understood
+(partition)
+``softmax_stats``: ``start`` inverted, write-step     control survivors within the bar (18 of 20), not yet
+compare stuck at 1 (top, control draw)                understood
+===================================================== ==========================================================
