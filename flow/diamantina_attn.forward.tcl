@@ -21,24 +21,73 @@ set core [$block getCoreArea]
 set bottom [$core yMin]
 set pitch [expr {([$core yMax] - [$core yMin]) / 256}]
 
+# Synthesis names the three data stages differently from run to run, so they are found by connectivity:
+# each bit is a chain of three stage_data registers, the first fed from outside the chain.
+proc feeding_register {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} { return $inst }
+    if {![regexp {^(BUF|INV|HB)} $master]} { return "" }
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} { set net [$term getNet] }
+    }
+  }
+  return ""
+}
+
+set members {}
+foreach inst [$block getInsts] {
+  if {[string match {u_kv_forward/stage_data*} [$inst getName]]} { dict set members $inst 1 }
+}
+set next {}
+set fed {}
+foreach inst [dict keys $members] {
+  set source [feeding_register [$inst findITerm D]]
+  if {$source ne "" && [dict exists $members $source]} {
+    dict set next $source $inst
+    dict set fed $inst 1
+  }
+}
+set chains {}
+foreach inst [dict keys $members] {
+  if {[dict exists $fed $inst]} continue
+  set chain [list $inst]
+  while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
+  lappend chains $chain
+}
+set chains [lsort -dictionary -command {apply {{a b} {string compare [[lindex $a 0] getName] [[lindex $b 0] getName]}}} $chains]
+if {[llength $chains] != 256 || [llength [lsort -unique [lmap chain $chains {llength $chain}]]] != 1
+    || [llength [lindex $chains 0]] != 3} {
+  utl::error FLW 108 "The forward path's stage_data registers do not form 256 chains of three."
+}
+
 # Column c holds data stage c, its valid bit, and the credit and stall returns that leave the east 3 - c stages earlier.
 set anchors {}
 foreach column $columns stage {0 1 2} {
   set placed {}
-  for {set bit 0} {$bit < 256} {incr bit} {
-    lappend placed [list "u_kv_forward/stage_data\\\[$stage\\\]\\\[$bit\\\]\$_DFF_P_" $bit]
+  set slot 0
+  foreach chain $chains {
+    lappend placed [list [lindex $chain $stage] $slot]
+    incr slot
   }
   foreach name [list "u_kv_forward/stage_valid\\\[$stage\\\]\$_SDFF_PN0_" \
                      "u_kv_forward/credit_return\\\[[expr {3 - $stage}]\\\]\$_SDFF_PN0_" \
                      "u_kv_forward/stall_return\\\[[expr {3 - $stage}]\\\]\$_SDFF_PN0_"] offset {127.5 128.5 129.5} {
-    lappend placed [list $name $offset]
-  }
-  foreach item $placed {
-    lassign $item name slot
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      utl::error FLW 108 "Forward path register $name is missing."
+      utl::error FLW 109 "Forward path register $name is missing."
     }
+    lappend placed [list $inst $offset]
+  }
+  foreach item $placed {
+    lassign $item inst slot
     set width [[$inst getMaster] getWidth]
     $inst setLocation [expr {$column - $width / 2}] [expr {int($bottom + ($slot + 0.25) * $pitch)}]
     $inst setPlacementStatus FIRM

@@ -16,14 +16,25 @@ partition, first RTL    placement, 224 x 132       -19.4     -0.05      n/a   n/
 partition, second RTL   placement, 224 x 132       -122.6    -23.53     n/a   0.099 / 1.36   n/a   16,345 (57%)
 partition, third RTL    placement, 232 x 136       -43.6     -0.24      n/a   0.099 / 1.34   n/a   16,404 (53%)
 partition, fourth RTL   placement, 232 x 136       -177.6    -23.87     n/a   0.099 / 1.40   n/a   16,597 (54%)
+partition, fifth RTL    placement, 232 x 136       -18.9     -0.04      n/a   0.098 / 1.34   n/a   16,479 (54%)
 top, first RTL          global placement           stopped   n/a        n/a   n/r            n/a   n/r
 top, second RTL         global placement           -843.5    -456.83    n/a   0.188 / 1.13   n/a   152,730 (85%)
 top, second RTL         placement                  stopped   n/a        n/a   0.188 / 1.13   n/a   n/a
 top, third RTL          placement                  -358.2    -5.44      n/a   0.100 / 1.16   n/a   149,213 (83%)
 top, fourth RTL         placement                  -488.2    -23.66     n/a   0.099 / 1.16   n/a   149,045 (83%)
+top, fifth RTL          placement                  -247.8    -1.92      n/a   0.194 / 1.34   n/a   148,889 (83%)
+top, sixth RTL          placement                  -65.4     -1.12      n/a   0.194 / 1.09   n/a   148,950 (83%)
 ======================= ========================== ========= ========== ===== ============== ===== ====================
 
 n/r: not recorded, because the log of that run was overwritten by the next.
+
+The partition's fifth run is the RTL of ``d68cd44`` (the same as its fourth)
+with the flow of ``ac3be0d`` at ``NUM_CORES=6``. The fourth run read
+-177.6 ps on the same RTL, at 8 threads and possibly an earlier placement
+script. We have not traced the difference, so the fifth figure is not yet
+confirmed by a second run at the thread count that CI uses. The top's fifth
+and sixth runs are the RTL of ``d62cc21`` and ``4ff10d6``, both on the
+partition views of its fourth run (``top_timing_fixes``).
 
 Records
 -------
@@ -38,6 +49,8 @@ Records
 ``top_place``
   The top's placement, its failing merge paths and the detailed placement
   stop.
+``top_timing_fixes``
+  The RTL changes for the top's failing paths and the placements after them.
 
 The pictures ``attn_partition.place.png`` and ``diamantina_attn.place.png``
 show the last placement of each level (``make place-partition``, ``make

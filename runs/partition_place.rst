@@ -1,7 +1,7 @@
 Partition placement
 ===================
 
-Four placements of ``attn_partition`` followed the RTL as it was written.
+Five placements of ``attn_partition`` followed the RTL as it was written.
 Each went through synthesis, the floorplan, the grid, the scan swap, global
 placement with chain stitching, and repair with detailed placement, at the
 SS corner with ideal clocks.
@@ -69,28 +69,47 @@ multiplier 682 ps into the cycle, which leaves no room for its first stage.
 The mux output needs a register of its own, or copies of the select register
 next to each half of the mux. ``res_ready`` is unchanged.
 
+Fifth RTL
+---------
+
+With the operand select reworked, the fifth RTL placed at -18.9 ps, within
+5% of the period. Global placement read ``wns max -51.26``, and repair took
+it to::
+
+    tns max -40.40
+    wns max -18.86
+
+Five endpoint groups still fail, the three behind ``res_ready`` among them::
+
+    -18.9  depth 11  res_ready -> u_result/row_count/D
+     -8.7  depth 10  res_ready -> u_result/row_read/D
+     -3.0  depth 23  u_value/g_bank.held_data -> u_arithmetic/u_multiply_0/held/D
+     -1.6  depth  9  res_ready -> u_result/count/D
+     -1.1  depth 23  u_value/beat_tag -> u_arithmetic/u_multiply_1/held/D
+
 Results
 -------
 
-======================== ============= ============= ============= =============
-figure                   second RTL    third RTL     fourth RTL    unit
-======================== ============= ============= ============= =============
-cells after synthesis    75,376        76,808        78,818
-outline                  224 x 132     232 x 136     232 x 136     um
-cells placed             78,522        78,951        80,740        taps aside
-scan flops               9,487         9,592         9,600
-SLVT share               18.1          14.5          22.2          % of cells
-utilisation              57            53            54            %
-GP overflow (density)    0.0998        0.0992        0.0988
-GP routing congestion    1.361         1.343         1.398         weighted
-WNS after global place   -338.6        -104.5        -416.7        ps
-WNS after placement      -122.6        -43.6         -177.6        ps
-TNS after placement      -23,526       -237          -23,872       ps
-======================== ============= ============= ============= =============
+======================== ============= ============= ============= ============= =============
+figure                   second RTL    third RTL     fourth RTL    fifth RTL     unit
+======================== ============= ============= ============= ============= =============
+cells after synthesis    75,376        76,808        78,818        78,798
+outline                  224 x 132     232 x 136     232 x 136     232 x 136     um
+cells placed             78,522        78,951        80,740        79,837        taps aside
+scan flops               9,487         9,592         9,600         9,600
+SLVT share               18.1          14.5          22.2          18.6          % of cells
+utilisation              57            53            54            54            %
+GP overflow (density)    0.0998        0.0992        0.0988        0.0983
+GP routing congestion    1.361         1.343         1.398         1.340         weighted
+WNS after global place   -338.6        -104.5        -416.7        -51.3         ps
+WNS after placement      -122.6        -43.6         -177.6        -18.9         ps
+TNS after placement      -23,526       -237          -23,872       -40           ps
+======================== ============= ============= ============= ============= =============
 
-The third run took 7 s for the floorplan, 48 s for the grid, 7 s for the
-scan swap, 185 s for global placement and 111 s for repair and detailed
-placement. The fourth took 163 s and 285 s for the last two, since repair
-had more to do. ``check_floorplan.py`` passes on it (8 chains of 1,200 flops,
-53.9% by its own count). Hold is not judged before the clock tree. The
-routing congestion of 1.34 on M2 to M5 is the open risk of this outline.
+The fifth run took 7 s for the floorplan, 76 s for the grid, 5 s for the
+scan swap, 198 s for global placement and 114 s for repair and detailed
+placement (285 s on the fourth, where repair had more to do).
+``check_floorplan.py`` passes on it, with 8 chains of 1,200 flops and 53.7%
+by its own count, and so does the sign-off's early run on ``place.odb``.
+Hold is not judged before the clock tree. The routing congestion of 1.34 on
+M2 to M5 is the open risk of this outline.

@@ -69,6 +69,53 @@ register, drives its port through 9 cells, so the queue's read mux sits
 between the register and the pin. The crossbar's read path runs from a bank
 output or a word select through the whole routing mux in one cycle.
 
+Forward path columns
+--------------------
+
+In the fourth run both forward paths were wires, not logic. The east
+buffer's output register sat far from its pin::
+
+    u_kv_forward/fwd_data[111]/QN (SDFHx1_ASAP7_75t_L)        62.5
+    wire26879/Y (BUFx16f_ASAP7_75t_L)                        154.3
+    place22605/Y (BUFx3_ASAP7_75t_L)                         163.2
+    fwd_data[111] (out)                                      688.3 arrival
+                                                            -126.3 slack
+
+and ``fwd_ready`` spent 540 ps in buffers before the queue logic. Global
+placement had pulled the whole of ``kv_forward`` west towards ``kv_input``,
+since nothing told it where the three pipeline stages belong. We now hold
+the stages in three columns during global placement (east side of the west
+strip, vertical channel, west side of the east strip), bit i at the same
+height in each, and free them for repair and legalisation. Synthesis names
+the stages differently from one run to the next (``stage_data[1][0]`` in
+one, ``stage_data[0][256]`` in the next), so the script finds them as 256
+chains of three registers by connectivity.
+
+With the fifth RTL, which also added reset registers in every unit, no path
+of ``kv_forward`` fails any more, and the worst ``out_ready`` path has
++33 ps. The top then placed at ``wns max -247.81`` and ``tns max -1916.69``:
+
+========= ===== ===============================================================
+slack ps  depth path
+========= ===== ===============================================================
+-247.8    11    ``u_softmax_merge/res_ready`` to ``u_softmax_merge/g_pair.even_full``
+-237.2    7     ``u_softmax_merge/res_ready`` to the pin ``u_partition_2/res_ready``
+-179.9    9     ``u_softmax_merge/res_ready`` to the enable of ``g_pair.u_even_gate``
+-87.8     10    bank ``rd_out`` to ``u_kv_crossbar/kw_data``
+-72.8     24    ``u_softmax_merge/current_seg`` to ``u_softmax_merge/out_last``
+-33.0     10    ``u_tile_scheduler/pick_query`` to ``u_tile_scheduler/cmd_data``
+-28.7     8     ``u_scheduler_reset.stage_n`` to ``u_tile_scheduler/q_idle_q``
+========= ===== ===============================================================
+
+The worst three are one problem. ``res_ready`` of a partition is an input,
+so it lies on the partition's west edge, while its driver sits in the east
+strip and the logic it steers inside the partition sits at the partition's
+east edge. For ``u_partition_2`` the wire crosses two partitions to reach
+the pin, and inside the partition it crosses back (the partition's own
+worst path, -18.9 ps, is the same net). Global placement of this run also
+diverged at its end and kept a snapshot with an overflow of 0.225, so
+legalisation moved cells further than usual.
+
 Scan ports
 ----------
 
