@@ -22,7 +22,7 @@ top, second RTL         global placement           -843.5    -456.83    n/a   0.
 top, second RTL         placement                  stopped   n/a        n/a   0.188 / 1.13   n/a   n/a
 top, third RTL          placement                  -358.2    -5.44      n/a   0.100 / 1.16   n/a   149,213 (83%)
 top, fourth RTL         placement                  -488.2    -23.66     n/a   0.099 / 1.16   n/a   149,045 (83%)
-top, fifth RTL          placement                  -247.8    -1.92      n/a   0.194 / 1.34   n/a   148,889 (83%)
+top, fifth RTL          placement, forward columns -247.8    -1.92      n/a   0.225 / n/r    n/a   148,889 (83%)
 top, sixth RTL          placement                  -65.4     -1.12      n/a   0.194 / 1.09   n/a   148,950 (83%)
 ======================= ========================== ========= ========== ===== ============== ===== ====================
 

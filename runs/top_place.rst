@@ -116,6 +116,20 @@ worst path, -18.9 ps, is the same net). Global placement of this run also
 diverged at its end and kept a snapshot with an overflow of 0.225, so
 legalisation moved cells further than usual.
 
+We tried the same database at other target densities, global placement and
+placement only:
+
+=================== ================ =========== ============ ============
+density             end of global    GP WNS ps   WNS ps       TNS ns
+=================== ================ =========== ============ ============
+0.60 (kept)         diverged, 0.225  -190.9      -247.8       -1.92
+0.65                converged, 0.099 -368.9      -287.6       -24.29
+0.55                converged, 0.099 -324.4      not placed   not placed
+=================== ================ =========== ============ ============
+
+A converged placement did not time better, so the divergence is a warning
+sign but not the cause of the failing paths, and the density stays at 0.60.
+
 Scan ports
 ----------
 
