@@ -1,7 +1,9 @@
 # diamantina-attn build, one folder a level under build/
 #
 # A stage reruns when the hash of its inputs changes, not their dates: each
-# build/LEVEL/STAGE.hash is rewritten only when the hashes differ.
+# build/LEVEL/STAGE.hash is rewritten only when the hashes differ. Settings that
+# go into a hash are private, because a target's variables would otherwise
+# reach the hashes of its prerequisites too.
 
 NUM_CORES := 8
 PARTITION := attn_partition
@@ -79,11 +81,11 @@ global-top: build/$(TOP)/global.odb
 place-top: build/$(TOP)/place.odb runs/$(TOP).place.png
 
 # synthesis
-build/$(PARTITION)/synth.hash: SETTINGS = $(DONT_USE)
+build/$(PARTITION)/synth.hash: private SETTINGS = $(DONT_USE)
 build/$(PARTITION)/synth.hash: flow/$(PARTITION).mk $(RTL_COMMON) $(RTL_PARTITION) FORCE
 	$(hash)
 
-build/$(TOP)/synth.hash: SETTINGS = $(DONT_USE)
+build/$(TOP)/synth.hash: private SETTINGS = $(DONT_USE)
 build/$(TOP)/synth.hash: flow/$(TOP).mk flow/$(TOP).canonicalize.tcl $(RTL_COMMON) $(RTL_PARTITION) $(RTL_TOP) FORCE
 	$(hash)
 
@@ -91,7 +93,7 @@ build/%/synth.v: build/%/synth.hash
 	$(orfs_synth)
 
 # floorplan, power grid, scan flops
-build/%/floorplan.hash: SETTINGS = $(PARTITION_WIDTH) $(PARTITION_HEIGHT) $(TOP_WEST_WIDTH) $(TOP_EAST_WIDTH)
+build/%/floorplan.hash: private SETTINGS = $(PARTITION_WIDTH) $(PARTITION_HEIGHT) $(TOP_WEST_WIDTH) $(TOP_EAST_WIDTH)
 build/%/floorplan.hash: build/%/synth.v flow/setup.tcl flow/%.floorplan.tcl constraints/%.func.sdc FORCE
 	$(hash)
 
@@ -113,7 +115,7 @@ build/%/scan.odb: build/%/scan.hash
 	$(call stage,scan,flow/scan_swap.tcl)
 
 # placement
-build/%/global.hash: SETTINGS = $(PARTITION_DENSITY) $(TOP_DENSITY)
+build/%/global.hash: private SETTINGS = $(PARTITION_DENSITY) $(TOP_DENSITY)
 build/%/global.hash: build/%/scan.odb flow/setup.tcl flow/global_place.tcl flow/%.pins.tcl flow/scan_stitch.tcl constraints/%.func.sdc FORCE
 	$(hash)
 

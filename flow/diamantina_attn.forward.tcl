@@ -1,6 +1,7 @@
 # Forward path registers in three columns: the east side of the west strip, the vertical channel and the
 # west side of the east strip. Bit i sits at the same height in every column, so its wires run straight east.
-# They are held FIRM through global placement only, and the caller frees them afterwards.
+# These and the crossbar's output registers are held FIRM through global placement only, and the caller
+# frees them afterwards.
 
 set block [ord::get_db_block]
 
@@ -95,3 +96,40 @@ foreach column $columns stage {0 1 2} {
   }
 }
 puts "Forward path: [llength $anchors] registers held in three columns"
+
+# The crossbar's registers that drive partition pins belong beside the banks, in the first column, each at
+# the height of the pin that it drives. Left free, they drift towards the partitions and the bank read
+# misses the cycle.
+proc partition_pin {iterm} {
+  set nets [list [$iterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq "attn_partition"} { return $term }
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set crossbar 0
+foreach inst [$block getInsts] {
+  if {![string match {u_kv_crossbar/*} [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [partition_pin [$inst findITerm QN]]
+  if {$pin eq ""} continue
+  set box [$pin getBBox]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {[lindex $columns 0] - $width / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus FIRM
+  lappend anchors $inst
+  incr crossbar
+}
+puts "Crossbar: $crossbar registers held beside the banks"

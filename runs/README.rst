@@ -24,17 +24,23 @@ top, third RTL          placement                  -358.2    -5.44      n/a   0.
 top, fourth RTL         placement                  -488.2    -23.66     n/a   0.099 / 1.16   n/a   149,045 (83%)
 top, fifth RTL          placement, forward columns -247.8    -1.92      n/a   0.225 / n/r    n/a   148,889 (83%)
 top, sixth RTL          placement                  -65.4     -1.12      n/a   0.194 / 1.09   n/a   148,950 (83%)
+top, sixth RTL          placement, res_ready east  -65.2     -0.84      n/a   0.222 / n/r    n/a   148,905 (83%)
+top, sixth RTL          placement, crossbar column -152.8    -0.62      n/a   0.193 / n/r    n/a   148,994 (83%)
 ======================= ========================== ========= ========== ===== ============== ===== ====================
 
 n/r: not recorded, because the log of that run was overwritten by the next.
 
-The partition's fifth run is the RTL of ``d68cd44`` (the same as its fourth)
-with the flow of ``ac3be0d`` at ``NUM_CORES=6``. The fourth run read
--177.6 ps on the same RTL, at 8 threads and possibly an earlier placement
-script. We have not traced the difference, so the fifth figure is not yet
-confirmed by a second run at the thread count that CI uses. The top's fifth
-and sixth runs are the RTL of ``d62cc21`` and ``4ff10d6``, both on the
-partition views of its fourth run (``top_timing_fixes``).
+The partition's fourth and fifth runs differ in their RTL: the synthesis
+hashes show ``rtl/partition/result_buffer.sv`` and two common files changed
+between them. Both ran at 8 threads with the same flow. The operand paths
+into the shared multipliers moved from -177.6 ps to -3.0 ps between the two,
+more than placement noise explains elsewhere (10 to 20 ps). The fifth figure
+has since been repeated: the RTL of ``4ff10d6`` synthesises to the same
+netlist (same hash), and the placement stage, run again at 6 and at 8
+threads on the same global placement, gave the same -18.86 ps each time.
+The top's fifth and sixth runs are the RTL of ``d62cc21`` and ``4ff10d6``,
+both on the partition views of an earlier partition placement
+(``top_timing_fixes``).
 
 Records
 -------
@@ -42,13 +48,15 @@ Records
 ``partition_outline``
   The first synthesis and the outline derived from it.
 ``partition_place``
-  The three partition placements, the shared arithmetic select and the
-  ``res_ready`` path.
+  The five partition placements, the shared arithmetic select, the
+  multiplier operands and the ``res_ready`` path.
 ``top_reset_inputs``
   The reset pins that the first top run left unconstrained.
 ``top_place``
-  The top's placement, its failing merge paths and the detailed placement
-  stop.
+  The top's placement, its failing merge paths, the detailed placement
+  stop, the forward path and crossbar columns and the target density.
+``res_ready_east``
+  Both levels with the partition's ``res_ready`` on its east edge.
 ``top_timing_fixes``
   The RTL changes for the top's failing paths and the placements after them.
 

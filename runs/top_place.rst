@@ -130,6 +130,49 @@ density             end of global    GP WNS ps   WNS ps       TNS ns
 A converged placement did not time better, so the divergence is a warning
 sign but not the cause of the failing paths, and the density stays at 0.60.
 
+Crossbar registers beside the banks
+-----------------------------------
+
+In the sixth run a bank's read still missed its register by 62 ps::
+
+    u_kv_banks.g_bank[3].u_bank/u_macro/rd_out[80] (fakeram_256x128)   239.8
+    ...                                                                 494.0
+    place23568/Y (BUFx6f_ASAP7_75t_L)                                   549.7
+    place23567/Y (BUFx5_ASAP7_75t_L)                                    666.5
+    place23566/Y (BUFx5_ASAP7_75t_L)                                    905.5
+    u_kv_crossbar/kw_data[208]$_DFF_P_/D                                908.3
+                                                                        -62.3 slack
+
+The word select ended at 494 ps beside the banks, and the register itself
+had drifted 400 ps of wire east, towards the partition pin that it drives.
+The floorplan puts the crossbar's registers beside the banks, so the
+forward script now also holds every ``u_kv_crossbar`` register that drives a
+partition pin in the first column, at the height of its pin (1,048
+registers), and leaves the whole cycle after it to the wire. On the same
+RTL the seventh run read::
+
+    tns max -619.46
+    wns max -152.75
+
+========================================== =========== ===========
+worst group, slack in ps                   sixth run   seventh run
+========================================== =========== ===========
+bank ``rd_out`` to ``u_kv_crossbar``       -62.3       passing
+``u_tile_scheduler/pick_query``            -65.4       -45.7
+``current_seg`` to ``out_last``            passing     -152.8
+``res_ready`` to ``u_partition_2``         passing     -146.3
+``res_ready`` to the pairing flags         -54.6       -2.5
+TNS                                        -1.12 ns    -0.62 ns
+========================================== =========== ===========
+
+The crossbar group is gone and the total fell by half, but the worst path
+moved to the merge unit. ``current_seg`` to ``out_last`` is 23 cells deep
+and passes or fails by 150 ps from one placement to the next, and the
+``res_ready`` pin of ``u_partition_2`` is the wire across two partitions
+described in ``res_ready_east``. Both need the RTL or the pin side changed;
+the flow keeps the crossbar anchors. Global placement again diverged at its
+end (kept overflow 0.193), and the placement stage took 1,162 s.
+
 Scan ports
 ----------
 
