@@ -183,7 +183,9 @@ Partition ports
 ---------------
 
 The four partitions are identical hardened blocks. Their ports are wired by
-the top level only.
+the top level only. Inputs lie on the partition's west edge and outputs on
+its east edge, except ``res_ready``, which lies on the east edge with the
+result port that it steers (specification, Floorplan).
 
 ================= ===== ===== ============================================================
 port              dir   width description

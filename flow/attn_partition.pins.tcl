@@ -1,4 +1,5 @@
-# attn_partition pins on M4: inputs west and outputs east, beside no macro
+# attn_partition pins on M4: inputs west and outputs east, beside no macro.
+# res_ready goes east with the result port it steers, since its driver and loads lie east.
 
 proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
 proc clear_range {edge_x} {
@@ -16,7 +17,17 @@ proc clear_range {edge_x} {
   }
   return "$bottom-$top"
 }
-set_io_pin_constraint -direction input -region left:[clear_range 0]
-set_io_pin_constraint -direction output -region right:[clear_range [microns [[[ord::get_db_block] getDieArea] xMax]]]
+set west {}
+set east {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getIoType] eq "OUTPUT" || [$bterm getName] eq "res_ready"} {
+    lappend east [$bterm getName]
+  } else {
+    lappend west [$bterm getName]
+  }
+}
+set_io_pin_constraint -pin_names $west -region left:[clear_range 0]
+set_io_pin_constraint -pin_names $east -region right:[clear_range [microns [[[ord::get_db_block] getDieArea] xMax]]]
 place_pins -hor_layers M4 -ver_layers M5
 

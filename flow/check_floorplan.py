@@ -129,7 +129,8 @@ def pins(block, level, report):
         else:
             side = "south"
         if level == "attn_partition":
-            wanted = "west" if bterm.getIoType() == "INPUT" else "east"
+            # res_ready goes east with the result port that it steers
+            wanted = "west" if bterm.getIoType() == "INPUT" and name != "res_ready" else "east"
             report.check("pins", layer == "M4", f"{name} on {layer}, not M4")
         elif name.startswith("in_"):
             wanted = "west"

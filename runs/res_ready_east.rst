@@ -38,3 +38,7 @@ places ``res_ready`` with the outputs on the east edge. It is the one input
 whose logic is on the output side.
 
 Not checked: hold, the clock tree and routing.
+
+Adopted: the interface description and the specification now place
+``res_ready`` on the partition's east edge, and ``attn_partition.pins.tcl``
+and ``check_floorplan.py`` follow them.
