@@ -1,9 +1,8 @@
 Design review record
 ====================
 
-The plan was reviewed against the requirements before design work, by
-reviews that had no part in it. Each row gives the failing case that was
-shown, its severity, the fix now in the specification (or why there is none),
+The findings below were raised against the plan before design work began.
+Each row gives the failing case that was shown, its severity, the fix now in the specification (or why there is none),
 and the bench run or flow run that covers it. Rows R1 to R12 come from the
 first review of the plan. Rows S1 to S3 come from a second reading of the
 plan, whose cases were reasoned through and not run. The test or run column
@@ -30,8 +29,8 @@ has been run on the design as it stands (see the runs table for figures).
      - The forward carries only K/V, so it cannot feed the next tile directly, and 320 ps out plus 410 ps in does not close abutted.
      - high
      - Interface unchanged. The tile wrapper merges the forward with the next tile's header and Q. Both ends are registered at the pins.
-     - bench checks ``fwd_`` equals the K/V beats   b in order in every run. Pin times from sign- off timing, an own script at the first full layout.
-     - ench; pin times open
+     - The bench checks that ``fwd_`` equals the accepted K/V beats in order in every run. Pin times from sign-off timing and an own script at the first full layout.
+     - bench; pin times open
    * - R3
      - L = 240: dealing two pairs per partition puts a split half on a 32-tile partition and needs a ninth query slot.
      - high
@@ -72,7 +71,7 @@ has been run on the design as it stands (see the runs table for figures).
      - Macro pins all on the west edge, a query macro stacked on a bank leaves 4.2 um, and hold buffers are not counted.
      - high
      - Macros in facing pairs around a shared pin channel. Hold buffers counted in the area.
-     - Partition placement: overflow and hold- buffer count after repair.
+     - Partition placement: overflow and hold-buffer count after repair.
      - flow
    * - R10
      - A west strip of 80 um cannot hold the banks and their registers.

@@ -17,6 +17,7 @@ partition, second RTL   placement, 224 x 132       -122.6    -23.53     n/a   0.
 partition, third RTL    placement, 232 x 136       -43.6     -0.24      n/a   0.099 / 1.34   n/a   16,404 (53%)
 partition, fourth RTL   placement, 232 x 136       -177.6    -23.87     n/a   0.099 / 1.40   n/a   16,597 (54%)
 partition, fifth RTL    placement, 232 x 136       -18.9     -0.04      n/a   0.098 / 1.34   n/a   16,479 (54%)
+partition, fifth RTL    placement, res_ready east  -21.4     -0.20      n/a   0.193 / 1.34   n/a   16,521 (54%)
 top, first RTL          global placement           stopped   n/a        n/a   n/r            n/a   n/r
 top, second RTL         global placement           -843.5    -456.83    n/a   0.188 / 1.13   n/a   152,730 (85%)
 top, second RTL         placement                  stopped   n/a        n/a   0.188 / 1.13   n/a   n/a
