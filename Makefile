@@ -180,6 +180,73 @@ ci-check: build/$(PARTITION)/global.odb
 	$(CHECK_FLOORPLAN) $(PARTITION) build/$(PARTITION)/global.odb
 	$(CHECK_FLOORPLAN) --faults $(PARTITION) build/$(PARTITION)/global.odb
 
+# layout reports beside the sign-off: flat timing, SLVT share, utilisation and channels, boundary skew, pins
+# They read what the flow and the sign-off have written, and build nothing. REPORT_STAGE = place reads the
+# placed levels instead, with estimated parasitics and ideal clocks.
+REPORT_STAGE := final
+REPORT_OUT := build/reports/$(REPORT_STAGE)
+REPORT_ODB = openroad -python -exit
+ifeq ($(REPORT_STAGE),final)
+REPORT_LEVEL = build/signoff/$(1)
+REPORT_CLOCKS :=
+else
+REPORT_LEVEL = $(REPORT_OUT)/$(1)
+REPORT_CLOCKS := --ideal
+endif
+
+.PHONY: reports reports-estimate reports-faults
+
+reports: $(if $(filter place,$(REPORT_STAGE)),reports-estimate)
+	@mkdir -p $(REPORT_OUT)
+	@status=0; \
+	for corner in SS FF; do \
+	  python3 flow/reports/flat_timing.py --corner $$corner --threads $(NUM_CORES) --out $(REPORT_OUT) $(REPORT_CLOCKS) \
+	    --netlists $(call REPORT_LEVEL,$(TOP))/layout/final.v $(call REPORT_LEVEL,$(PARTITION))/layout/final.v \
+	    --spefs $(call REPORT_LEVEL,$(TOP))/parasitics/$$corner.spef $(call REPORT_LEVEL,$(PARTITION))/parasitics/$$corner.spef \
+	    || status=1; \
+	done; \
+	for level in $(PARTITION) $(TOP); do \
+	  $(REPORT_ODB) flow/reports/vt_share.py build/$$level/$(REPORT_STAGE).odb || status=1; \
+	  $(REPORT_ODB) flow/reports/utilisation.py build/$$level/$(REPORT_STAGE).odb || status=1; \
+	done; \
+	python3 flow/reports/skew.py $(REPORT_OUT)/flat_SS.rpt $(REPORT_OUT)/flat_FF.rpt || status=1; \
+	$(REPORT_ODB) flow/reports/pins.py --out $(REPORT_OUT) \
+	  --odb build/$(PARTITION)/$(REPORT_STAGE).odb --odb build/$(TOP)/$(REPORT_STAGE).odb \
+	  --timing $(REPORT_OUT)/flat_SS.rpt $(REPORT_OUT)/flat_FF.rpt || status=1; \
+	exit $$status
+
+# netlists and estimated parasitics of the placed levels, where the sign-off would write its own
+reports-estimate:
+	mkdir -p $(REPORT_OUT)
+	for level in $(PARTITION) $(TOP); do \
+	  DESIGN=$$level OUT=build/$$level PARTITION_OUT=build/$(PARTITION) REPORT_OUT=$(REPORT_OUT)/$$level \
+	    openroad -exit -no_init -threads $(NUM_CORES) -log $(REPORT_OUT)/$$level.estimate.log flow/reports/estimate.tcl || exit 1; \
+	done
+
+# Each report must fail on its bad input, and pass on the good one beside it.
+REPORT_CASES := tests/cases/reports
+define fails
+	@out=$$($(1) 2>&1); status=$$?; echo "$$out" | grep '^FAIL' | head -3; \
+	  if [ $$status -ne 0 ] && echo "$$out" | grep -q '$(2)'; then echo "failed as it must: $(1)"; \
+	  else echo "did not fail with '$(2)': $(1)"; exit 1; fi
+endef
+
+reports-faults:
+	python3 flow/reports/flat_timing.py --report $(REPORT_CASES)/good_FF.rpt > /dev/null
+	$(call fails,python3 flow/reports/flat_timing.py --report $(REPORT_CASES)/hold_FF.rpt,FAIL hold)
+	$(call fails,python3 flow/reports/flat_timing.py --report $(REPORT_CASES)/garbled_SS.rpt,cannot read)
+	$(call fails,python3 flow/reports/flat_timing.py --report $(REPORT_CASES)/truncated_SS.rpt,ends without)
+	$(call fails,python3 flow/reports/flat_timing.py --report $(REPORT_CASES)/absent.rpt,not found)
+	python3 flow/reports/skew.py $(REPORT_CASES)/good_SS.rpt $(REPORT_CASES)/good_FF.rpt > /dev/null
+	$(call fails,python3 flow/reports/skew.py $(REPORT_CASES)/skew_SS.rpt,FAIL skew)
+	$(call fails,python3 flow/reports/skew.py $(REPORT_CASES)/no_arrival_SS.rpt,no section)
+	python3 flow/reports/pins.py --timing $(REPORT_CASES)/good_SS.rpt $(REPORT_CASES)/good_FF.rpt > /dev/null
+	$(call fails,python3 flow/reports/pins.py --timing $(REPORT_CASES)/slow_west_SS.rpt $(REPORT_CASES)/good_FF.rpt,FAIL abutted setup)
+	$(call fails,python3 flow/reports/pins.py --timing $(REPORT_CASES)/truncated_SS.rpt $(REPORT_CASES)/good_FF.rpt,ends without)
+	$(call fails,$(REPORT_ODB) flow/reports/vt_share.py --fault build/$(PARTITION)/$(REPORT_STAGE).odb,FAIL slvt)
+	$(call fails,$(REPORT_ODB) flow/reports/utilisation.py --fault build/$(PARTITION)/$(REPORT_STAGE).odb,FAIL utilisation)
+	$(call fails,$(REPORT_ODB) flow/reports/utilisation.py --fault build/$(TOP)/$(REPORT_STAGE).odb,FAIL channel)
+
 FORCE:
 
 # Keep every stage's output and hash, and drop a target whose recipe failed.
