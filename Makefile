@@ -154,6 +154,15 @@ check-floorplan: build/$(PARTITION)/place.odb build/$(TOP)/place.odb
 check-floorplan-faults: build/$(PARTITION)/place.odb
 	$(CHECK_FLOORPLAN) --faults $(PARTITION) build/$(PARTITION)/place.odb
 
+# scan flush of both levels' stitched databases, each with its chain check first
+SCAN_PARTITION_ODB := build/$(PARTITION)/place.odb
+SCAN_TOP_ODB := build/$(TOP)/global.odb
+
+.PHONY: scan-flush
+scan-flush: $(SCAN_PARTITION_ODB) $(SCAN_TOP_ODB)
+	NUM_CORES=$(NUM_CORES) bash tests/scan/run.sh $(PARTITION) $(SCAN_PARTITION_ODB)
+	NUM_CORES=$(NUM_CORES) bash tests/scan/run.sh $(TOP) $(SCAN_TOP_ODB) $(SCAN_PARTITION_ODB)
+
 # CI: the partition through global placement, both levels' constraints, and the floorplan check
 ci: ci-function ci-flow ci-signoff ci-check
 

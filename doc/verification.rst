@@ -170,6 +170,27 @@ missing or when the build fails. It passes on the real top (4,306 core and
 387 APB cycles checked), and ``tests/xcheck/fault.sh`` shows it failing when
 the merge's ``out_last`` register loses its reset.
 
+Sign-off does not trace scan chains, so we check them on the layout
+databases ourselves. ``flow/check_chains.py`` traces every chain of a
+stitched level and holds it to the chain rules: one chain from each
+``scan_in[i]`` to its ``scan_out[i]``, every scan flop and, at the top, every
+partition chain on exactly one chain, one clock for each chain, no chain
+ending on a synchroniser's first stage, and ``SE`` driven from ``scan_en``.
+``make scan-flush`` runs ``tests/scan/run.sh`` on both levels, which runs
+the check first and then a flush bench. The bench takes the gate netlist written from the database (the
+partitions as their own netlist at the top), cell models that Yosys builds
+from the kit's Liberty, and our clock gate and SRAM models. It holds
+``scan_en`` high (and ``scan_mode`` at the top), shifts random bits through
+the ``clk`` chains with ``apb_clk`` stopped and then through the ``apb_clk``
+chain with ``clk`` stopped, and finds the delay and polarity at which each
+``scan_out`` repeats its ``scan_in``. These must equal the length and
+inversion that the check traced, so a chain that is cut, shortened or holds
+a flop of the other clock fails, and so does a netlist with two drivers on
+one net. Both levels pass, with the chain lengths given in Layout flow,
+Scan. ``tests/scan/fault.sh`` shows the check failing on each
+of its faults in memory, and the flush failing on a partition netlist with a
+cut chain and on a top netlist with the scan inputs of two flops exchanged.
+
 ``tb/list_rtl.py --write`` keeps the file lists of both design files current
 as RTL is added, and ``--check`` fails when they are out of date.
 

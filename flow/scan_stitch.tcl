@@ -197,6 +197,53 @@ dict for {first second} $second_stage {
   }
 }
 
+# scan flops reached from a net through repeaters, and the ports it drives
+proc scan_loads {net} {
+  set loads {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend ports {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        lappend nets [[output_of $inst] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend loads $inst
+      }
+    }
+  }
+  return [list $loads $ports]
+}
+
+# The partition's chain lengths are read from its placed database, for the log.
+if {$design eq "diamantina_attn"} {
+  set partition_path $::env(PARTITION_OUT)/place.odb
+  if {![file exists $partition_path]} {
+    utl::error FLW 108 "No partition database at $partition_path to count its chains."
+  }
+  set partition_db [odb::dbDatabase_create]
+  odb::read_db $partition_db $partition_path
+  set partition_block [[$partition_db getChip] getBlock]
+  set partition_lengths {}
+  foreach index {0 1 2 3 4 5 6 7} {
+    set length 0
+    set net [[$partition_block findBTerm "scan_in\[$index\]"] getNet]
+    while {1} {
+      lassign [scan_loads $net] loads ports
+      if {"scan_out\[$index\]" in $ports} break
+      if {[llength $loads] != 1 || $length > 100000} {
+        utl::error FLW 109 "Partition chain $index is broken after $length flops."
+      }
+      incr length
+      set net [[[lindex $loads 0] findITerm QN] getNet]
+    }
+    lappend partition_lengths $length
+  }
+  odb::dbDatabase_destroy $partition_db
+}
+
 # stitch: SI from the previous QN, so every stage inverts; the last QN drives scan_out through a buffer
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 dict for {index order} $chains {
@@ -204,12 +251,38 @@ dict for {index order} $chains {
     utl::error FLW 103 "Scan chain $index ends on a synchroniser's first stage."
   }
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+
+  # A core chain runs through its partition's eight chains first, in index order.
+  # Their scan_in pins come off the RTL's tie, which goes once nothing else uses it.
+  set partition [$block findInst "u_partition_$index"]
+  set ahead 0
+  if {$design eq "diamantina_attn" && $partition ne "NULL" && [dict get $domain_of [lindex $order 0]] eq "clk"} {
+    if {[clock_port [[$partition findITerm clk] getNet]] ne "clk"} {
+      utl::error FLW 110 "[$partition getName] is not clocked from clk."
+    }
+    foreach part {0 1 2 3 4 5 6 7} {
+      set pin [$partition findITerm "scan_in\[$part\]"]
+      set tied [$pin getNet]
+      $pin disconnect
+      if {$tied ne "NULL" && [llength [loads_of $tied]] == 0 && [llength [$tied getBTerms]] == 0} {
+        set tie [driver_of $tied]
+        if {$tie ne ""} { odb::dbInst_destroy [$tie getInst] }
+        odb::dbNet_destroy $tied
+      }
+      $pin connect $previous
+      set previous [odb::dbNet_create $block "partition_${index}_scan_$part"]
+      [$partition findITerm "scan_out\[$part\]"] connect $previous
+    }
+    set ahead [tcl::mathop::+ {*}$partition_lengths]
+  }
+
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
 
   # The RTL ties scan_out low; the tie goes once nothing else uses it.
+  # A tie that stays and carries a port's name is renamed, or the written netlist would short it to that port.
   set port [$block findBTerm "scan_out\[$index\]"]
   set tied [$port getNet]
   $port disconnect
@@ -217,6 +290,8 @@ dict for {index order} $chains {
     set tie [driver_of $tied]
     if {$tie ne ""} { odb::dbInst_destroy [$tie getInst] }
     odb::dbNet_destroy $tied
+  } elseif {[string match scan_out* [$tied getName]]} {
+    $tied rename scan_tie_low
   }
   set name [$port getName]
   if {[$block findNet $name] ne "NULL"} { set name "scan_out_$index" }
@@ -227,5 +302,9 @@ dict for {index order} $chains {
   [$buffer findITerm Y] connect $net
   $buffer setLocation {*}[[lindex $order end] getLocation]
   $buffer setPlacementStatus PLACED
-  puts "Scan chain $index: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  if {$ahead} {
+    puts "Scan chain $index: [expr {$ahead + [llength $order]}] flops, [$partition getName] chains 0 to 7 ([join $partition_lengths { + }]) then [llength $order] of its own, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  } else {
+    puts "Scan chain $index: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  }
 }
