@@ -34,6 +34,7 @@ class Report:
     def check(self, name, ok, message):
         if not ok:
             self.failed.setdefault(name, []).append(message)
+        return ok
 
     def print(self):
         for name, messages in sorted(self.failed.items()):
@@ -223,12 +224,25 @@ def chains(block, level, report):
             bterm = block.findBTerm(f"scan_in[{index}]")
             net = bterm.getNet() if bterm else None
             length = 0
+            partitions = 0
             last = None
             ports = []
             while net is not None and length <= len(flops):
                 loads, ports = reached(net)
+                # a partition's chain of the same index runs on inside it, out to its scan_out
+                through = [iterm for iterm in loads
+                           if iterm.getInst().getMaster().isBlock() and iterm.getMTerm().getName().startswith("scan_in[")]
                 loads = [iterm for iterm in loads
                          if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() in flops]
+                if len(through) == 1 and not loads:
+                    partition = through[0].getInst()
+                    entry = f"{partition.getName()}/{through[0].getMTerm().getName()}"
+                    if not report.check("chains", entry not in seen, f"{entry} entered twice"):
+                        break
+                    seen.add(entry)
+                    net = partition.findITerm(through[0].getMTerm().getName().replace("scan_in", "scan_out")).getNet()
+                    partitions += 1
+                    continue
                 if len(loads) != 1:
                     break
                 last = loads[0].getInst()
@@ -250,8 +264,9 @@ def chains(block, level, report):
                     source is not None and source.getInst().getName() in flops
                     and clock_port(source.getInst().findITerm("CLK").getNet()) != port)
                 report.check("chains", not first_stage, f"chain {index} ends on a synchroniser's first stage")
-            print(f"chain {index} ({port}): {length} flops")
-    report.check("chains", len(seen) == len(flops), f"{len(flops) - len(seen)} scan flops on no chain")
+            print(f"chain {index} ({port}): {length} flops" + (f" and {partitions} partition chains" if partitions else ""))
+    own = seen & set(flops)
+    report.check("chains", len(own) == len(flops), f"{len(flops) - len(own)} scan flops on no chain")
 
 
 def layers(block, level, report):
