@@ -176,8 +176,8 @@ ci-function:
 	bash tests/top/run.sh
 	bash tests/xcheck/run.sh
 	bash tests/xcheck/fault.sh
-	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out build/signoff/ci_$(PARTITION) -j $(NUM_CORES)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci_$(TOP) -j $(NUM_CORES)
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$(PARTITION) -j $(NUM_CORES)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_$(TOP) -j $(NUM_CORES)
 
 ci-flow: build/$(PARTITION)/global.odb
 

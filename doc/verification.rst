@@ -86,8 +86,12 @@ workload       3 x L = 256, no document starts,      prints ``FIGURE segment_cyc
                all ports ready                       the ``out_last`` beats of segments 1 and 2)
                                                      and ``FIGURE forward_latency`` (largest over
                                                      all K/V beats)
-ragged         L = 1, 10, 16, 17 back to back        empty split halves never wait                R4
-ragged_long    L = 200, 240, 255                     deal of the middle block, completion         R3
+ragged         L = 1, 10, 16, 17, 40 back to back;   empty split halves never wait, outputs near  R4
+               V scale 2^-123 for L = 1, odd block   the smallest normal, scales read by the
+               scales for L = 40                     input rule
+ragged_long    L = 200, 240, 255; block 1 of the     deal of the middle block, completion, a      R3
+               first segment holds a near tie        row maximum that rises by one unit in the
+                                                     last place from one tile to the next
 packed         L = 256 with starts 18, 24, 96, 120;  NaN codes in masked keys and padding never   R5
                256 with 240; 48 with 24; 17          reach a result
 split          4 x L = 140, starts none, 128, 64, 16 halves in either order, ``u = 1`` runs whole Split rows
@@ -102,7 +106,8 @@ errors_apb     3 bad header beats, then 2 x L = 20   ``ID``, ``CTRL`` write and 
                                                      the unaligned 06, ``HEADER_ERRORS``
 reset_core     4 x L = 32                            core reset in the header, in Q, in K/V with  R6
                                                      ``fwd_ready`` low, with the next Q loaded,
-                                                     in the drain, and a long one with APB access
+                                                     in the drain, twice while idle between
+                                                     segments, and a long one with APB access
                                                      inside it
 reset_apb      2 x L = 32                            APB reset at 16 offsets after a ``CTRL``     R6
                                                      write, four of them inside an access; the
@@ -113,7 +118,12 @@ west_stall     L = 256 with a start at 240           ``in_valid`` low for 3,000 
                                                      middle of the K/V beats
 ============== ===================================== ============================================ =======================
 
-The R numbers are the findings of the design review.
+The R numbers are the findings of the design review. Together the twelve runs
+take about 25 s on the RTL when run one after another on a quiet machine
+(Verilator, one thread), and the sign-off's limit is 40 s. The two longest are
+``workload`` (5.4 s) and ``ragged_long`` (5.2 s). With three runs at a time
+on a loaded machine the sign-off has measured 39.8 s, so a new run should
+replace traffic rather than add to it.
 
 Reset runs
 ----------
@@ -132,6 +142,16 @@ and ``KV_BEATS`` (their last published values), and writes ``CTRL`` with
 ``ENABLE`` low and ``CLEAR`` set. After release no header may be taken for
 400 cycles, the counters read zero, and writing ``ENABLE`` lets the header
 in.
+
+The reset in the drain is the last one that interrupts traffic. The bench then
+sends the case again, and after each of the first two segments, once the last
+row and the last forward beat have left, it resets the core while the tile is
+idle and goes on with the next segment. The rows of every segment are checked.
+The last three resets are released 10, 26 and 14 cycles after the previous
+release, counted modulo 64 (``RELEASE_OFFSETS``). These points are chosen, not
+random, because the frame restarts at each release while an idle O-update
+context in the partition keeps counting its steps through the reset (see
+Mutants).
 
 In ``reset_apb`` each APB reset is followed by a read of ``CTRL`` started in
 the first cycle after release, which must return 1. ``STATUS.CORE_RESET``
@@ -194,30 +214,130 @@ cut chain and on a top netlist with the scan inputs of two flops exchanged.
 ``tb/list_rtl.py --write`` keeps the file lists of both design files current
 as RTL is added, and ``--check`` fails when they are out of date.
 
-Mutant survivors
-----------------
+Mutants
+-------
 
-``make ci`` runs the mutants at both levels. The partition's draw (from its
-own modules, tested where it stands) passes with three survivors. The top's
-draw catches 25 of 30 over all modules, one short of the bar, and 18 of 20 in
-control logic, so it stands as an open item in ``tb/pending``. The survivors
-of the runs on commit ``d62cc21`` are below. Each needs a better test.
+``make ci`` runs the mutant check at both levels, each from its own draw. A
+mutant is caught when some run fails or hangs on it.
 
-===================================================== ==========================================================
-mutant                                                what the bench misses, as far as we can tell
-===================================================== ==========================================================
-``value_accumulator``: ``next_active[1]`` stuck at 1  an extra bank read whose data is never used
-in the read enable (top); ``read_now`` inverted in
-the bank enable (partition)
-``result_buffer``: ``row_count[0]`` stuck at 1        the row queue never fills in the bench's traffic
-``kv_forward``: ``read_select[2]`` stuck at 1 while   needs ``fwd_ready`` low with beats queued behind the
-``fwd_ready`` is low                                  output register; the backpressure run stalls only once
-``fp32_less``: saturated input, bit 7 stuck at 0      needs two scores that both saturate in one row
-output bank 3 of partition 3: ``we`` stuck at 1       needs a check that a read cycle writes nothing back
-``fp32_add`` (partition): a zero-exponent test bit    needs an addend that is denormal or zero with a
-stuck at 0                                            nonzero mantissa field
-``value_accumulator``: ``next_step[5]`` stuck at 1    not yet understood
-(partition)
-``softmax_stats``: ``start`` inverted, write-step     control survivors within the bar (18 of 20), not yet
-compare stuck at 1 (top, control draw)                understood
-===================================================== ==========================================================
+=================== ================== ==================
+level               all modules        control logic
+=================== ================== ==================
+``diamantina_attn`` 27 of 30           18 of 20
+``attn_partition``  28 of 30           20 of 20
+=================== ================== ==================
+
+Both draws must catch 26 of 30 over all modules and 14 of 20 in control logic.
+
+Stimulus for former survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stimulus below was run on the mutant it aims at, in a build of the
+draw's mutated design, and fails there while the design without a mutant
+passes.
+
+Near tie of the row maximum (``ragged_long``)
+  The rows of block 1 of the first segment score exactly ``0xC0000080``
+  against every key of block 0 and ``0xC000007F`` against every key of
+  block 1, so the stored maximum and the new tile maximum agree down to bit 8
+  (the case data is described in ``tests/cases/README.rst``). With bit 7 of
+  the first operand of ``fp32_less`` stuck at 0 in partition 1's softmax step,
+  the row keeps the old maximum, and all 16 rows leave with an ``lse`` one unit
+  in the last place low (``403fff80`` for ``403fff81`` in row 31).
+
+Release points of the last core resets (``reset_core``)
+  An O-update context of ``value_accumulator`` that has no window keeps
+  counting its step through a core reset, while the frame restarts at the
+  release. After the reset the idle context's count no longer keeps its usual
+  distance of 32 cycles from the active one. With ``next_active[1]`` stuck at 1
+  in the read enable of partition 0, the idle context then requests a bank
+  read in the cycle of a pair write of the active context, and the write goes
+  to the read address. We ran the mutant with the last three releases swept
+  over all 64 points. It was caught only where a release followed the
+  previous one by 10, 14, 26 or 30 cycles modulo 64, and the bench now uses
+  10, 26 and 14. In the draw's build the first and third of them catch it, in
+  row 0 of segments 0 and 2.
+
+Tiny V scale (``ragged``)
+  The L = 1 segment has a V scale of 2^-123 for block 0. Its single row has
+  ``l = 1`` and leaves as V[0][d] times 2^-123, nine of its elements with
+  exponent field 4. The partition draw's ``fp32_add`` mutant, with bit 2 of
+  the second operand's exponent stuck at 0 in the zero test, flushes those
+  addends, and the row leaves with ``+0`` in their place.
+
+Survivors
+~~~~~~~~~
+
+We could not find traffic at the ports that shows any of the remaining
+survivors. Each changes internal state that the design overwrites or never
+reads, as far as we can tell from the RTL, so we leave them to the margin
+that the bars allow.
+
+======================================================= ==========================================================
+mutant                                                  why no run can see it
+======================================================= ==========================================================
+``result_buffer``: ``row_count[0]`` stuck at 1 (top,    ``row_count`` feeds only ``row_space``, which is low only
+partition 2)                                            with two rows queued. The next row is offered at the last
+                                                        beat issue of the row being streamed, and by then the
+                                                        credit of five beats has let every beat of the older row
+                                                        leave, so the queue always has room.
+``kv_forward``: ``read_select[2]`` stuck at 1 in the    The branch needs the output register empty with beats
+stall branch of ``read_select`` (top)                   queued. Beats queue only behind a valid output register,
+                                                        and ``fwd_valid`` can fall with beats queued only between
+                                                        the port reset at ``E0 + 2`` and the logic reset at
+                                                        ``E0 + 3``, which clears ``read_select``.
+``value_accumulator``: output bank 3 of partition 3     Every read then also writes back the adder's output. The
+writes on every access (top)                            O update rewrites every pair of the address it read later
+                                                        in the same window, and the drain reads a row for the last
+                                                        time, so nothing reads the junk before it is overwritten.
+``softmax_stats``: ``start`` inverted in the load of    ``old_max`` then follows ``stats_data`` in every cycle but
+``old_max`` (top, control, partition 0)                 the start. ``stats_data`` is loaded once a row, before the
+                                                        start, and a drain never overlaps a tile, so ``old_max``
+                                                        holds the same value when the adder reads it.
+``softmax_stats``: write-step compare stuck at 1 (top,  The statistics file is then written at every step of the
+control, partition 3)                                   softmax, at the same row, with the correct word last. The
+                                                        row was read before the first step, and after a core reset
+                                                        every row starts with a first tile, which does not read
+                                                        the file.
+``value_accumulator``: ``read_now`` inverted in the     Bank 3 then skips the O-update reads and is read in every
+enable of bank 3 (partition)                            idle cycle at the address of the last pair write. When an
+                                                        old pair 3 or 7 is used, that is the address the skipped
+                                                        read would have read.
+``value_accumulator``: ``next_step[5]`` stuck at 1 in   The value step also requests the adder at steps 1, 3 and
+the adder request (partition)                           5. They fall on the value step's own parity, where no
+                                                        other unit drives the adder, and no step takes their
+                                                        results.
+======================================================= ==========================================================
+
+Coverage
+--------
+
+``make ci`` also runs the coverage check at both levels over all twelve runs.
+Both levels pass the 90% bars for lines and branches without any exclusion, so
+neither sign-off file has a ``[[coverage.exclude]]`` entry.
+
+=================== ======================== ========================
+level               lines                    branches
+=================== ======================== ========================
+``diamantina_attn`` 98.4% (1,871 of 1,902)   97.1% (851 of 876)
+``attn_partition``  98.3% (844 of 859)       97.4% (376 of 386)
+=================== ======================== ========================
+
+The points not reached fall into a few groups:
+
+* Range corners of the FP32 units that attention data does not reach: a
+  rounding carry in the adder, with its overflow and underflow, both
+  multiplier operands saturated, a reciprocal that leaves the normal range or
+  gets a zero input, an exponent field of 255 into ``exp2``, and an overflow in
+  ``fp_from_fixed``. The FP unit bench in ``tests/fp`` takes the units across
+  these range boundaries.
+* The ``scan_mode`` selects of the reset synchronisers, since the bench holds
+  ``scan_mode`` low.
+* The stall branch of ``read_select`` in ``kv_forward`` (see Survivors), the
+  ``default`` arms of two ``case`` statements on the three phases of
+  ``kv_input``, and the saturation of the ``INTERVAL`` count at 2^32 - 1.
+* In the merge, a half that lands while the output beat is still held, with
+  its replay, and a join whose high half is empty. The high half always holds
+  the diagonal tile, so every row it sends has ``l`` of at least 1.
+* A drain command for a block that starts at or beyond ``L``, which the
+  scheduler never sends.

@@ -37,7 +37,19 @@ class SegmentSpec:
     length: int
     starts: list = field(default_factory=list)
     scales: dict = field(default_factory=dict)
+    near_tie: bool = False
 
+
+# Block 1 rows score exactly -sk[kb] against the shared key of blocks 0 and 1,
+# so their maximum rises by one unit in the last place at tile 1, from a
+# pattern ending in 0x80 to one ending in 0x7F.
+NEAR_TIE_SCALES = {("q", 1): 0x3F800000, ("k", 0): 0x40000080, ("k", 1): 0x4000007F}
+E4M3_ONE = 0x38
+E4M3_MINUS_ONE = 0xB8
+
+# V scale 2^-123, so the single row's outputs sit a few binades above the
+# smallest normal and reach the adder with small exponent fields
+TINY_V_SCALE = {("v", 0): 0x02000000}
 
 # infinity, NaN, a denormal and minus infinity as block scales
 ODD_SCALES = {("q", 0): 0x7F800000, ("k", 1): 0x7FC00000, ("v", 0): 0x00000001, ("v", 2): 0xFF800000}
@@ -54,8 +66,9 @@ class Run:
 
 RUNS = [
     Run("workload", [SegmentSpec(256)] * 3),
-    Run("ragged", [SegmentSpec(length) for length in (1, 10, 16, 17)] + [SegmentSpec(40, scales=ODD_SCALES)]),
-    Run("ragged_long", [SegmentSpec(length) for length in (200, 240, 255)]),
+    Run("ragged", [SegmentSpec(1, scales=TINY_V_SCALE)] + [SegmentSpec(length) for length in (10, 16, 17)]
+        + [SegmentSpec(40, scales=ODD_SCALES)]),
+    Run("ragged_long", [SegmentSpec(200, near_tie=True), SegmentSpec(240), SegmentSpec(255)]),
     Run("packed", [
         SegmentSpec(256, [18, 24, 96, 120]),
         SegmentSpec(256, [240]),
@@ -125,6 +138,12 @@ def make_segment(rng, spec, poison):
             padding = tokens_array[spec.length:]
             padding[...] = rng.choice(PADDING_CODES, padding.shape)
 
+    if spec.near_tie:
+        block = attention.BLOCK
+        k[:2 * block] = 0
+        k[:2 * block, 0] = E4M3_ONE
+        q[block:2 * block, 0] = E4M3_MINUS_ONE
+
     starts = sum(1 << t for t in spec.starts)
     if rng.random() < 0.5 and not poison:
         starts |= 1
@@ -134,6 +153,8 @@ def make_segment(rng, spec, poison):
         "k": fp32_bits(rng.uniform(0.25, 4.0, 16)),
         "v": fp32_bits(rng.uniform(0.25, 4.0, 16)),
     }
+    for (kind, block), bits in (NEAR_TIE_SCALES if spec.near_tie else {}).items():
+        scales[kind][block] = bits
     for (kind, block), bits in spec.scales.items():
         scales[kind][block] = bits
     return attention.Segment(

@@ -18,6 +18,13 @@ module attn_tb;
   localparam int STALL_WINDOW = 4;
   localparam int STALL_EXTRA = 2;
 
+  // Release points of the last core resets in reset_core, in cycles after the
+  // previous release, modulo 64. An idle O-update context keeps counting
+  // through a core reset, and these points make its old phase collide with the
+  // first bank writes after the reset.
+  localparam int RELEASE_PERIOD = 64;
+  localparam int RELEASE_OFFSETS [3] = '{10, 26, 14};
+
   // APB map
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h04;
@@ -250,6 +257,7 @@ module attn_tb;
   bit core_pin_before = 1'b1;
   int core_e0 = -100;
   int core_e1 = -100;
+  int core_e1_before = -100;
   bit core_released = 1'b1;
   bit core_closed = 1'b0;
   bit armed = 1'b0;
@@ -585,6 +593,7 @@ module attn_tb;
       core_released = 1'b0;
     end
     if (rst_n && !core_pin_before) begin
+      core_e1_before = core_e1;
       core_e1 = cycle;
       core_released = 1'b1;
     end
@@ -960,6 +969,20 @@ module attn_tb;
   task automatic wait_stream(input int index);
     while (stream_next < index && !finished)
       @(posedge clk);
+  endtask
+
+  task automatic wait_out_segments(input int count);
+    while (out_segment < count && !finished)
+      @(posedge clk);
+  endtask
+
+  // Wait until a core_reset_pulse(6) started now is released offset cycles,
+  // modulo 64, after the previous release.
+  task automatic align_release(input int offset);
+    do begin
+      @(posedge clk);
+      #(drive_delay / 2);
+    end while ((cycle + 8 - core_e1) % RELEASE_PERIOD != offset);
   endtask
 
   // case files
@@ -1398,11 +1421,26 @@ module attn_tb;
     while (!out_valid)
       @(posedge clk);
     check_after_reset = 1'b1;
-    core_reset_episode("in the drain", segment_first[0], input_beats);
+    align_release(RELEASE_OFFSETS[0]);
+    core_reset_episode("in the drain", segment_first[0], segment_end(0));
     out_ready_percent = 100;
 
-    // every segment after the last reset
-    send_all(100);
+    // the case again, with a core reset in the idle time after each of the
+    // first segments
+    for (int segment = 0; segment + 1 < segment_count && segment + 1 < $size(RELEASE_OFFSETS); segment++) begin
+      wait_out_segments(segment + 1);
+      while (forward_count != 0 && !finished)
+        @(posedge clk);
+      align_release(RELEASE_OFFSETS[segment + 1]);
+      core_reset_pulse(6);
+      wait_core_open();
+      $display("idle core reset after segment %0d: released %0d cycles after the previous release", segment,
+               core_e1 - core_e1_before);
+      stream_stop = segment_end(segment + 1);
+    end
+    stream_stop = input_beats;
+    wait_out_segments(segment_count);
+    wait_stream(input_beats);
     check_drained();
     check_registers(1'b0, 1'b1);
   endtask
