@@ -27,6 +27,12 @@ top, fifth RTL          placement, forward columns -247.8    -1.92      n/a   0.
 top, sixth RTL          placement                  -65.4     -1.12      n/a   0.194 / 1.09   n/a   148,950 (83%)
 top, sixth RTL          placement, res_ready east  -65.2     -0.84      n/a   0.222 / n/r    n/a   148,905 (83%)
 top, sixth RTL          placement, crossbar column -152.8    -0.62      n/a   0.193 / n/r    n/a   148,994 (83%)
+top, seventh RTL, a     placement                  -75.4     -0.17      n/a   0.192 / 1.15   n/a   149,359 (83%)
+top, seventh RTL, b     placement                  -334.4    -120.24    n/a   0.100 / 1.18   n/a   149,904 (84%)
+top, seventh RTL, c     placement                  -35.3     -0.07      n/a   0.193 / 1.11   n/a   149,139 (83%)
+top, seventh RTL, d     placement                  -57.8     -0.48      n/a   0.195 / 1.10   n/a   149,159 (83%)
+top, seventh RTL, e     placement                  -37.1     -3.24      n/a   0.194 / 1.11   n/a   149,149 (83%)
+top, seventh RTL        placement                  -30.0     -2.28      n/a   0.194 / 1.10   n/a   149,160 (83%)
 ======================= ========================== ========= ========== ===== ============== ===== ====================
 
 n/r: not recorded, because the log of that run was overwritten by the next.
@@ -41,7 +47,9 @@ netlist (same hash), and the placement stage, run again at 6 and at 8
 threads on the same global placement, gave the same -18.86 ps each time.
 The top's fifth and sixth runs are the RTL of ``d62cc21`` and ``4ff10d6``,
 both on the partition views of an earlier partition placement
-(``top_timing_fixes``).
+(``top_timing_fixes``). The top's seventh RTL runs on partition views with
+``res_ready`` on the east edge. Rows a to e are its trial states on the way,
+which were not committed (``top_timing_round2``).
 
 Records
 -------
@@ -60,6 +68,8 @@ Records
   Both levels with the partition's ``res_ready`` on its east edge.
 ``top_timing_fixes``
   The RTL changes for the top's failing paths and the placements after them.
+``top_timing_round2``
+  The second round of RTL changes for the top, with its six placements.
 
 The pictures ``attn_partition.place.png`` and ``diamantina_attn.place.png``
 show the last placement of each level (``make place-partition``, ``make

@@ -3,6 +3,7 @@
 // register. One complete pair moves a cycle, round robin over the partitions,
 // and a final pair goes to out_ as beat b, a half pair into the partial SRAM.
 // A joined beat has priority, and beats of the next segment wait for out_last.
+// A sent beat passes a stage beside the grant and a port stage at the pins.
 module softmax_merge (
   input  logic clk,
   input  logic rst_n,
@@ -75,16 +76,25 @@ module softmax_merge (
       if (!rst_n) begin
         even_full <= 1'b0;
         odd_full <= 1'b0;
-        ready_held <= 1'b0;
       end else begin
         even_full <= even_full_next;
         odd_full <= odd_full_next;
-        ready_held <= !(even_full_next && odd_full_next);
       end
     end
 
     // The copy that drives the partition's pin is kept apart from the one
-    // used here, so placement can put each beside its own loads.
+    // used here, so placement can put each beside its own loads. Both
+    // processes need keep, because synthesis folds an unmarked twin into a
+    // marked one.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_held <= 1'b0;
+      end else begin
+        ready_held <= !(even_full_next && odd_full_next);
+      end
+    end
+
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -149,6 +159,7 @@ module softmax_merge (
   // segment order
   logic seg_known;
   logic current_seg;
+  logic count_seg;
   logic first_seg;
   logic [11:0] beats_counted;
   logic beat_pending;
@@ -166,26 +177,56 @@ module softmax_merge (
     end
   end
 
-  // The beat count runs a cycle behind out_, which keeps the grant and
-  // out_ready off its adder. Both compares are made a cycle ahead from the
-  // count's next value, so last_beat is a single mux after the flops. A
-  // segment always has at least 8 beats, so the beat after out_last is never
-  // the last one.
-  logic [11:0] beats_next;
-  logic [11:0] last_index;
+  // The beat count runs a cycle behind the beat stage and is fed only from
+  // its flops. Placement tends to put the count beside the row counts, far
+  // from the grant, so beat_pending and segment_closing only select between
+  // values formed from the count's own flops. Both compares are made a cycle
+  // ahead, so last_beat is a single mux after the flops. A segment always
+  // has at least 8 beats, so the beat after the last one is never the last
+  // one.
+  logic [11:0] beats_plus_one;
+  logic [8:0] last_row;
+  logic row_match;
   logic at_last;
   logic before_last;
 
-  assign beats_next = segment_closing ? 12'd0 : beats_counted + 12'(beat_pending);
-  assign last_index = {seg_rows[current_seg] - 9'd1, 3'd7};
-
+  // The count keeps its own copy of the parity, so that current_seg only
+  // drives the candidates. The last row follows it a cycle late, which is
+  // harmless because the count is zero in the first cycle of a segment.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      count_seg <= 1'b0;
+    end else if (segment_closing) begin
+      count_seg <= !count_seg;
+    end else if (!seg_known && pair_valid != 4'd0) begin
+      count_seg <= first_seg;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_row <= seg_rows[count_seg] - 9'd1;
+  end
+
+  assign beats_plus_one = beats_counted + 12'd1;
+  assign row_match = beats_counted[11:3] == last_row;
+
+  // A pending beat moves each compare one beat down. The count is cleared
+  // through seg_known, a cycle after the reset. With rst_n in the same
+  // condition, synthesis merged the reset and the segment end into one net
+  // that ran from the reset stage to the grant and back to the count.
+  always_ff @(posedge clk) begin
+    if (!seg_known || segment_closing) begin
+      beats_counted <= 12'd0;
       at_last <= 1'b0;
       before_last <= 1'b0;
+    end else if (beat_pending) begin
+      beats_counted <= beats_plus_one;
+      at_last <= row_match && beats_counted[2:0] == 3'd6;
+      before_last <= row_match && beats_counted[2:0] == 3'd5;
     end else begin
-      at_last <= beats_next == last_index;
-      before_last <= beats_next == last_index - 12'd1;
+      at_last <= row_match && beats_counted[2:0] == 3'd7;
+      before_last <= row_match && beats_counted[2:0] == 3'd6;
     end
   end
 
@@ -233,23 +274,22 @@ module softmax_merge (
     .beat_lse(join_lse)
   );
 
-  // candidates
-  // The out_valid flop leaves reset two cycles after the logic. Nothing is
-  // sent until it can show the beat. The port reset is taken through a
-  // register here to keep the reset AND off the grant path. The only cost is
-  // a beat dropped in the cycle before the logic is cleared.
+  // beat stage state
+  // The grant sees only flops: the beat stage is free, or its beat moves to
+  // the port stage, which can take one whenever its skid register is empty.
   logic out_load;
+  logic beat_valid;
+  logic beat_move;
+  logic skid_valid;
   logic port_open;
 
-  always_ff @(posedge clk) begin
-    port_open <= port_rst_n;
-  end
+  assign beat_move = beat_valid && port_open && !skid_valid;
+  assign out_load = !beat_valid || (port_open && !skid_valid);
 
+  // candidates
   logic [3:0] is_final;
   logic [3:0] candidate;
   logic [3:0] slot_taken;
-
-  assign out_load = port_open && (!out_valid || out_ready);
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -264,8 +304,7 @@ module softmax_merge (
   end
 
   // round robin
-  // The choice ignores out_ready, which arrives late, and out_ready only
-  // decides whether the chosen beat moves. A joined beat always comes first.
+  // A joined beat always comes first.
   logic [1:0] last_part;
   logic [3:0] grant;
   logic sending;
@@ -316,60 +355,145 @@ module softmax_merge (
     end
   end
 
-  // segment count
+  // segment parity
+  // The parity turns a cycle after the last beat is loaded, to keep the
+  // grant out of its path. The finished segment has no beats left, so the
+  // unit only idles for that cycle.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seg_known <= 1'b0;
       current_seg <= 1'b0;
-      beats_counted <= 12'd0;
-      beat_pending <= 1'b0;
-      segment_closing <= 1'b0;
-    end else begin
-      if (!seg_known && pair_valid != 4'd0) begin
-        seg_known <= 1'b1;
-        current_seg <= first_seg;
-      end
-
-      // The parity turns a cycle after out_last is loaded, to keep the
-      // grant out of its path. The finished segment has no beats left, so
-      // the unit only idles for that cycle.
-      if (segment_closing) begin
-        current_seg <= !current_seg;
-      end
-
-      beat_pending <= sending;
-      segment_closing <= sending && last_beat;
-      beats_counted <= beats_next;
+    end else if (segment_closing) begin
+      current_seg <= !current_seg;
+    end else if (!seg_known && pair_valid != 4'd0) begin
+      seg_known <= 1'b1;
+      current_seg <= first_seg;
     end
   end
 
-  // out_ registers
+  // beat stage
+  // A beat was sent in the last cycle when the stage was loaded and holds a
+  // beat, and that beat closed its segment when it is also the last.
+  logic beat_fresh;
+  logic beat_last;
+  logic beat_clock;
+  logic [255:0] beat_data;
+  logic [7:0] beat_row;
+  logic [2:0] beat_word;
+  logic [31:0] beat_lse;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_fresh <= 1'b0;
+      beat_valid <= 1'b0;
+      beat_last <= 1'b0;
+    end else begin
+      beat_fresh <= out_load;
+      if (out_load) begin
+        beat_valid <= sending;
+        beat_last <= sending && last_beat;
+      end
+    end
+  end
+
+  assign beat_pending = beat_fresh && beat_valid;
+  assign segment_closing = beat_fresh && beat_last;
+
+  clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(scan_en),
+    .gated_clk(beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_data <= select_data;
+    beat_row <= select_row;
+    beat_word <= select_word;
+    beat_lse <= select_stat;
+  end
+
+  // port stage
+  // The port flops leave reset two cycles after the logic, and the port
+  // reset is taken through a register here to keep the reset AND off the
+  // beat stage. The only cost is a beat dropped in the cycle before the
+  // logic is cleared. out_ready reaches only this stage and its skid
+  // register, which takes the beat that moves while out_ is held.
+  logic port_free;
+  logic port_load;
+  logic port_clock;
+  logic skid_clock;
+  logic skid_last;
+  logic [255:0] skid_data;
+  logic [7:0] skid_row;
+  logic [2:0] skid_word;
+  logic [31:0] skid_lse;
+
+  always_ff @(posedge clk) begin
+    port_open <= port_rst_n;
+  end
+
+  assign port_free = !out_valid || out_ready;
+  assign port_load = port_free && (skid_valid || beat_move);
+
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       out_valid <= 1'b0;
-    end else if (out_load) begin
-      out_valid <= sending;
+      out_last <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (port_free) begin
+        out_valid <= skid_valid || beat_move;
+      end
+      if (port_load) begin
+        out_last <= skid_valid ? skid_last : beat_last;
+      end
+      skid_valid <= !port_free && (skid_valid || beat_move);
+    end
+  end
+
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(beat_move),
+    .test_enable(scan_en),
+    .gated_clk(skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_last <= beat_last;
+    skid_data <= beat_data;
+    skid_row <= beat_row;
+    skid_word <= beat_word;
+    skid_lse <= beat_lse;
+  end
+
+  clock_gate u_port_gate (
+    .clk(clk),
+    .enable(port_load),
+    .test_enable(scan_en),
+    .gated_clk(port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
+    if (skid_valid) begin
+      out_data <= skid_data;
+      out_row <= skid_row;
+      out_beat <= skid_word;
+      out_lse <= skid_lse;
+    end else begin
+      out_data <= beat_data;
+      out_row <= beat_row;
+      out_beat <= beat_word;
+      out_lse <= beat_lse;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_last <= 1'b0;
       segment_done <= 1'b0;
     end else begin
-      if (out_load) begin
-        out_last <= sending && last_beat;
-      end
       segment_done <= out_valid && out_ready && out_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sending) begin
-      out_data <= select_data;
-      out_row <= select_row;
-      out_beat <= select_word;
-      out_lse <= select_stat;
     end
   end
 

@@ -214,24 +214,66 @@ module split_row_join (
     end
   end
 
+  // store stage
+  // A store is written a cycle after the merge grants it, from a register
+  // beside the grant, so the route to the macros has a cycle of its own. The
+  // grant is therefore blocked by the reads of the next cycle: a low word
+  // read follows every issue, and an issue can follow a start, a replay or
+  // the last phase. A drop is ignored here, which only costs a store slot.
+  logic issue_next;
+  logic write_valid;
+  logic write_clock;
+  logic write_high;
+  logic [7:0] write_row;
+  logic [2:0] write_word;
+  logic [255:0] write_data;
+  logic [31:0] write_stat;
+
+  assign issue_next = (join_active && step == STEP_ELEMENTS)
+                      || (replay_pending && !beat_valid)
+                      || (issuing && phase == 2'd2 && element != 6'd63);
+  assign store_blocked = issue || issue_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= store_valid;
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(store_valid),
+    .test_enable(scan_en),
+    .gated_clk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_high <= store_high;
+    write_row <= store_row;
+    write_word <= store_word;
+    write_data <= store_data;
+    write_stat <= store_stat;
+  end
+
   // partial SRAM, low halves in words 0 to 127 and high halves from 128
   logic sram_ce;
   logic [7:0] sram_addr;
   logic [255:0] sram_rdata;
   logic [31:0] lane_word;
 
-  assign store_blocked = issue || load_low;
-  assign sram_ce = store_valid || store_blocked;
-  assign sram_addr = store_valid ? {store_high, store_row[3:0], store_word}
+  assign sram_ce = write_valid || issue || load_low;
+  assign sram_addr = write_valid ? {write_high, write_row[3:0], write_word}
                                  : {load_low, join_slot, element[5:3]};
   assign lane_word = sram_rdata[32 * element[2:0] +: 32];
 
   sram_merge_partial u_partial (
     .clk(clk),
     .ce(sram_ce),
-    .we(store_valid),
+    .we(write_valid),
     .addr(sram_addr),
-    .wdata(store_data),
+    .wdata(write_data),
     .rdata(sram_rdata)
   );
 
@@ -268,9 +310,9 @@ module split_row_join (
 
   assign stats_read_addr = {stats_read_word, join_slot};
   assign stats_word = stats_rdata[31:0];
-  assign stats_write = store_valid && store_word[2:1] == 2'd0;
-  assign stats_write_addr = {store_word[0], store_high, store_row[3:0]};
-  assign stats_write_data = store_word[0] ? {32'd0, store_stat} : {24'd0, store_row, store_stat};
+  assign stats_write = write_valid && write_word[2:1] == 2'd0;
+  assign stats_write_addr = {write_word[0], write_high, write_row[3:0]};
+  assign stats_write_data = write_word[0] ? {32'd0, write_stat} : {24'd0, write_row, write_stat};
 
   sram_stats u_stats (
     .clk(clk),
@@ -447,6 +489,9 @@ module split_row_join (
     end
     if (rst_n && store_valid) begin
       assert (!store_blocked);
+    end
+    if (rst_n && write_valid) begin
+      assert (!issue && !load_low);
     end
   end
 

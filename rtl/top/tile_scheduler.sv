@@ -87,17 +87,16 @@ module tile_scheduler
   endfunction
 
   // partition status
+  // These registers sit by the partitions' pins, far from the rest of the
+  // scheduler, so they take no reset. The partitions stay in reset two
+  // cycles longer than the scheduler, so by the time it runs the registers
+  // hold the partitions' reset values.
   logic [3:0][1:0] q_idle_q;
   logic [3:0] kv_active_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      q_idle_q <= '0;
-      kv_active_q <= 4'b0000;
-    end else begin
-      q_idle_q <= q_idle;
-      kv_active_q <= kv_active;
-    end
+    q_idle_q <= q_idle;
+    kv_active_q <= kv_active;
   end
 
   assign kv_idle = ~|kv_active_q;
@@ -590,6 +589,15 @@ module tile_scheduler
     built.sv = pick.drain ? FP32_ZERO : value_scale;
   end
 
+  // The fields are registered here, beside the table reads, and reach the
+  // command registers a cycle after the pick, so the route to the partitions
+  // has a cycle of its own. The product comes many cycles later.
+  cmd_t built_q;
+
+  always_ff @(posedge clk) begin
+    built_q <= built;
+  end
+
   // The product is registered once before the command registers, because
   // its rounding and the route to the partitions do not fit one cycle. y
   // holds from done until the next start, and the next grant comes a cycle
@@ -621,7 +629,14 @@ module tile_scheduler
     cmd_t fields;
     logic [31:0] sqk;
 
-    assign fill = pick_valid & (pick_part == 2'(part));
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill <= 1'b0;
+      end else begin
+        fill <= pick_valid & (pick_part == 2'(part));
+      end
+    end
+
     assign finish = product_ready & (pick_part == 2'(part));
 
     clock_gate u_fill_gate (
@@ -639,7 +654,7 @@ module tile_scheduler
     );
 
     always_ff @(posedge fill_clock) begin
-      fields <= built;
+      fields <= built_q;
     end
 
     always_ff @(posedge finish_clock) begin
