@@ -60,8 +60,9 @@ define stage
 endef
 
 .PHONY: all ci-function synth-partition floorplan-partition pdn-partition scan-partition global-partition \
-        place-partition views-partition synth-top floorplan-top pdn-top scan-top global-top place-top \
-        check-floorplan check-floorplan-faults ci ci-flow ci-signoff ci-check FORCE
+        place-partition cts-partition grt-partition route-partition final-partition views-partition \
+        synth-top floorplan-top pdn-top scan-top global-top place-top cts-top grt-top route-top final-top \
+        signoff check-floorplan check-floorplan-faults ci ci-flow ci-signoff ci-check FORCE
 
 all: place-partition place-top
 
@@ -71,6 +72,10 @@ pdn-partition: build/$(PARTITION)/pdn.odb
 scan-partition: build/$(PARTITION)/scan.odb
 global-partition: build/$(PARTITION)/global.odb
 place-partition: build/$(PARTITION)/place.odb runs/$(PARTITION).place.png
+cts-partition: build/$(PARTITION)/cts.odb
+grt-partition: build/$(PARTITION)/grt.odb
+route-partition: build/$(PARTITION)/route.odb
+final-partition: build/$(PARTITION)/final.gds runs/$(PARTITION).final.png
 views-partition: build/$(PARTITION)/$(PARTITION).lef
 
 synth-top: build/$(TOP)/synth.v
@@ -79,6 +84,10 @@ pdn-top: build/$(TOP)/pdn.odb
 scan-top: build/$(TOP)/scan.odb
 global-top: build/$(TOP)/global.odb
 place-top: build/$(TOP)/place.odb runs/$(TOP).place.png
+cts-top: build/$(TOP)/cts.odb
+grt-top: build/$(TOP)/grt.odb
+route-top: build/$(TOP)/route.odb
+final-top: build/$(TOP)/final.gds runs/$(TOP).final.png
 
 # synthesis
 build/$(PARTITION)/synth.hash: private SETTINGS = $(DONT_USE)
@@ -133,15 +142,74 @@ build/%/place.odb: build/%/place.hash
 runs/%.place.png: build/%/place.odb flow/image.py
 	DESIGN=$* OUT=build/$* openroad -python -exit flow/image.py
 
-# partition views for the top, one corner a session
-build/$(PARTITION)/views.hash: build/$(PARTITION)/place.odb flow/setup.tcl flow/views.tcl constraints/$(PARTITION).func.sdc FORCE
+# clock tree and repair at both corners
+build/%/cts.hash: build/%/place.odb flow/setup.tcl flow/cts.tcl flow/report.tcl constraints/%.func.sdc FORCE
+	$(hash)
+
+build/%/cts.odb: build/%/cts.hash
+	$(call stage,cts,flow/cts.tcl)
+
+# routing
+build/%/grt.hash: build/%/cts.odb flow/setup.tcl flow/grt.tcl flow/report.tcl constraints/%.func.sdc FORCE
+	$(hash)
+
+build/%/grt.odb: build/%/grt.hash
+	$(call stage,grt,flow/grt.tcl)
+
+build/%/route.hash: build/%/grt.odb flow/setup.tcl flow/route.tcl FORCE
+	$(hash)
+
+build/%/route.odb: build/%/route.hash
+	$(call stage,route,flow/route.tcl)
+
+# fill, final database, extraction
+build/%/final.hash: build/%/route.odb flow/setup.tcl flow/final.tcl flow/report.tcl constraints/%.func.sdc FORCE
+	$(hash)
+
+build/%/final.odb build/%/final.def build/%/final.spef: build/%/final.hash
+	$(call stage,final,flow/final.tcl)
+
+# GDS from the DEF, with the kit cells' layout and, at the top, the partition's
+KIT := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS_$*),$(KIT)/lef/$(macro).lef) \
+              $(if $(filter $(TOP),$*),build/$(PARTITION)/$(PARTITION).lef)
+STREAM_GDS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+MACROS_$(PARTITION) := fakeram7_64x256 fakeram_256x64 fakeregfile_64x64
+MACROS_$(TOP) := fakeram_256x128 fakeram7_256x256 fakeregfile_64x64
+
+build/$(TOP)/final.gds: build/$(PARTITION)/final.gds
+
+build/%/final.gds: build/%/final.def flow/stream.py
+	klayout -zz -r flow/stream.py -rd design=$* -rd def_file=$< -rd lef_files="$(STREAM_LEFS)" \
+	  -rd gds_files="$(STREAM_GDS)" $(if $(filter $(TOP),$*),-rd block_gds=build/$(PARTITION)/final.gds) \
+	  -rd out_file=$@ > build/$*/stream.log 2>&1 || { tail -20 build/$*/stream.log; exit 1; }
+
+runs/%.final.png: build/%/final.odb flow/image.py
+	DESIGN=$* OUT=build/$* STAGE=final openroad -python -exit flow/image.py
+
+# partition views for the top, from the routed partition, one corner a session
+build/$(PARTITION)/views.hash: build/$(PARTITION)/final.odb build/$(PARTITION)/final.spef flow/setup.tcl flow/views.tcl \
+                               constraints/$(PARTITION).views.sdc FORCE
 	$(hash)
 
 build/$(PARTITION)/$(PARTITION).lef build/$(PARTITION)/$(PARTITION)_slow.lib &: build/$(PARTITION)/views.hash
 	for corner in SS TT FF; do \
-	  DESIGN=$(PARTITION) OUT=build/$(PARTITION) CORNER=$$corner ATTN_TIMING_VIEWS=1 \
+	  DESIGN=$(PARTITION) OUT=build/$(PARTITION) CORNER=$$corner \
 	    openroad -exit -no_init -threads $(NUM_CORES) -log build/$(PARTITION)/views_$$corner.log flow/views.tcl || exit 1; \
+	  ! grep -E '$(UNMATCHED)' build/$(PARTITION)/views_$$corner.log || exit 1; \
 	done
+
+# the top's supply bumps for the static drop, on its M9 straps
+signoff/$(TOP).bumps.toml: build/$(TOP)/pdn.odb flow/bumps.py
+	DESIGN=$(TOP) OUT=build/$(TOP) openroad -python -exit flow/bumps.py
+
+# whole sign-off of both levels, each into its own folder; hours, outside CI
+signoff: build/$(PARTITION)/final.gds build/$(TOP)/final.gds signoff/$(TOP).bumps.toml
+	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION) -j $(NUM_CORES); \
+	status=$$?; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(NUM_CORES) || status=1; \
+	exit $$status
 
 # checks
 CHECK_FLOORPLAN = openroad -python -exit flow/check_floorplan.py

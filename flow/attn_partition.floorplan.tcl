@@ -39,38 +39,50 @@ set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
 set core_middle [expr {($core_left + $core_right) / 2.0}]
 
-# Every macro has its pins on its west edge, so pairs face each other (MY, then R0) across one pin channel.
-set channel 6.0
+# Every macro has its pins on its west edge, R0 facing west and MY facing east. The partition routes on M2
+# to M5, so a macro blocks both horizontal layers and only M5 crosses it: wherever the placer put logic on
+# both sides of a macro, global route overflowed over it. So every pin edge faces open logic, macros touch
+# the die edges, and the two query slots, which share their write data, face each other across one wide
+# channel that opens to the south.
+set gap 1.0
+set query_channel 70.0
 
-# query slots, a facing pair on the north edge
+# query slots, facing across their channel in the north-west corner
 set slots [instances_of fakeram7_64x256]
 set slot_width [microns [[[lindex $slots 0] getMaster] getWidth]]
 set slot_height [microns [[[lindex $slots 0] getMaster] getHeight]]
-set x [expr {$core_middle - $slot_width - $channel / 2.0}]
 # place_macro rounds up to the M4 pin grid, so the request stays one M4 pitch below the core edge.
 set y [expr {$core_top - $slot_height - 0.048}]
+set x $core_left
 foreach inst $slots orient {MY R0} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-  set x [expr {$x + $slot_width + $channel}]
+  set x [expr {$x + $slot_width + $query_channel}]
 }
+set block_left [expr {$x - $query_channel + $gap}]
 
-# output banks, two facing pairs back to back on the south edge, statistics beside them
+# output banks: one in the south-west corner, two stacked in the south-east corner, one back to back with
+# the second query slot
 set banks [instances_of fakeram_256x64]
-set stats [instances_of fakeregfile_64x64]
 set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
-set stats_width [microns [[[lindex $stats 0] getMaster] getWidth]]
-set row_width [expr {4 * $bank_width + 3 * $channel + $stats_width}]
-set x [expr {$core_middle - $row_width / 2.0}]
-foreach inst $banks orient {MY R0 MY R0} step [list $channel 0 $channel $channel] {
-  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orient
-  set x [expr {$x + $bank_width + $step}]
+set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
+set east [expr {$core_right - $bank_width - 0.1}]
+set north [expr {$core_top - $bank_height - 0.048}]
+foreach inst $banks x [list $core_left $block_left $east $east] y [list $core_bottom $north $core_bottom [expr {$core_bottom + $bank_height + $gap}]] \
+        orient {MY MY R0 R0} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
-place_macro -macro_name [[lindex $stats 0] getName] -location [list $x $core_bottom] -orientation R0
 
-# taps, with rows cut half a channel beside every macro
-# A pin channel then holds no row at all: a short row there would be missed by the M5 straps and stay unpowered.
+# statistics under that bank, facing east
+set stats [instances_of fakeregfile_64x64]
+set stats_height [microns [[[lindex $stats 0] getMaster] getHeight]]
+set y [expr {$core_bottom + floor(($north - $gap - $stats_height - $core_bottom) / 0.27) * 0.27}]
+place_macro -macro_name [[lindex $stats 0] getName] -location [list $block_left $y] -orientation MY
+
+# taps, with rows cut 3 um beside every macro
+# The gap between two macros then holds no row at all: a short row there would be missed by the M5 straps
+# and stay unpowered.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x [expr {$channel / 2.0}] -halo_width_y 2
+  -halo_width_x 3 -halo_width_y 2
 
 report_design_area
 write_db $out/floorplan.odb

@@ -9,7 +9,7 @@ from openroad import Design, Tech
 UTILISATION = 53.0
 UTILISATION_TOLERANCE = 3.0
 NORTH_SHARE = 0.12
-PIN_CHANNEL = (4.0, 8.0)
+PIN_CLEARANCE = 4.0
 PARTITION_CHANNEL = 12.0
 SRAMS = ("fakeram7_64x256", "fakeram_256x64", "fakeregfile_64x64", "fakeram_256x128", "fakeram7_256x256")
 LEVELS = {
@@ -46,7 +46,7 @@ class Report:
 
 def sram_pairs(block, report):
     srams = [inst for inst in block.getInsts() if inst.getMaster().getName() in SRAMS]
-    # SRAMs of a kind with several copies come in facing pairs, half of them mirrored
+    # SRAMs of a kind with several copies come in pairs, half of them mirrored
     for kind in SRAMS:
         copies = [inst.getOrient() for inst in srams if inst.getMaster().getName() == kind]
         if len(copies) > 1:
@@ -56,10 +56,9 @@ def sram_pairs(block, report):
         orient = inst.getOrient()
         report.check("orientation", orient in ("R0", "MY"), f"{inst.getName()} is {orient}")
         box = inst.getBBox()
-        # pins on the west edge for R0, on the east edge for MY
+        # pins on the west edge for R0, on the east edge for MY, never against another macro
         pin_x = box.xMin() if orient == "R0" else box.xMax()
-        channel = None
-        partner = None
+        clearance = None
         for other in srams:
             if other is inst:
                 continue
@@ -72,15 +71,12 @@ def sram_pairs(block, report):
                 gap = other_box.xMin() - pin_x
             else:
                 continue
-            if channel is None or gap < channel:
-                channel, partner = gap, other
-        if channel is not None:
-            channel = microns(block, channel)
-            report.check("orientation", channel >= PIN_CHANNEL[0],
-                         f"{inst.getName()} has {channel:.2f} um in front of its pins")
-        if orient == "MY":
-            facing = partner is not None and partner.getOrient() == "R0" and channel <= PIN_CHANNEL[1]
-            report.check("orientation", facing, f"{inst.getName()} (MY) faces no R0 macro across a pin channel")
+            if clearance is None or gap < clearance:
+                clearance = gap
+        if clearance is not None:
+            clearance = microns(block, clearance)
+            report.check("orientation", clearance >= PIN_CLEARANCE,
+                         f"{inst.getName()} has {clearance:.2f} um in front of its pins")
 
 
 def partitions(block, report):

@@ -1,15 +1,17 @@
-# Placement picture of a level for the run records: cell density in grey, SRAMs green, partitions blue,
-# the core outline red
+# Picture of a level for the run records: SRAMs green, partitions blue, the core outline red, and in grey
+# the cell density after placement (STAGE unset) or the signal wiring after routing (STAGE=final)
 
 import os
 import struct
 import zlib
 
+import odb
 from openroad import Design, Tech
 
 tech = Tech()
 design = Design(tech)
-design.readDb(os.path.join(os.environ["OUT"], "place.odb"))
+stage = os.environ.get("STAGE", "place")
+design.readDb(os.path.join(os.environ["OUT"], stage + ".odb"))
 block = design.getBlock()
 
 die = block.getDieArea()
@@ -30,8 +32,35 @@ for inst in block.getInsts():
             for x in range(left, min(right, width - 1) + 1):
                 colour[(x, y)] = (120, 200, 90) if master.getName() != "attn_partition" else (70, 110, 170)
         continue
+    if stage != "place":
+        continue
     area = box.getDX() * box.getDY() / (scale * scale)
     density[min(bottom, height - 1)][min(left, width - 1)] += area
+
+# signal wire length per square micron, white at 4 um/um2
+if stage != "place":
+    decoder = odb.dbWireDecoder()
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        decoder.begin(wire)
+        previous = None
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+                previous = None
+            elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                point = decoder.getPoint()[:2]
+                if previous is not None:
+                    x0, x1 = sorted((previous[0] // scale, point[0] // scale))
+                    y0, y1 = sorted((previous[1] // scale, point[1] // scale))
+                    for y in range(y0, min(y1, height - 1) + 1):
+                        for x in range(x0, min(x1, width - 1) + 1):
+                            density[y][x] += 0.25
+                previous = point
 
 # core outline, whose top edge at the top level is the north strip's
 core = block.getCoreArea()
@@ -61,5 +90,5 @@ def chunk(kind, data):
 
 png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", zoom * width, zoom * height, 8, 2, 0, 0, 0))
 png += chunk(b"IDAT", zlib.compress(b"".join(rows), 9)) + chunk(b"IEND", b"")
-with open(os.path.join("runs", os.environ["DESIGN"] + ".place.png"), "wb") as handle:
+with open(os.path.join("runs", os.environ["DESIGN"] + "." + stage + ".png"), "wb") as handle:
     handle.write(png)

@@ -12,20 +12,26 @@ if {$design eq "attn_partition"} {
 }
 
 # libraries, LVT first
+# A stage that repairs hold sets corners to {SS FF} before it sources this file, and gets one scene a corner.
+if {![info exists corners]} { set corners [list $corner] }
+if {[llength $corners] > 1} { define_corners {*}$corners }
 source $platform/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+foreach scene $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $scene] : {}}]
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+      read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${scene}_nldm_${date}.lib.gz
+    }
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${scene}_nldm_220123.lib
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-if {$design eq "diamantina_attn"} {
-  set views [expr {$corner eq "FF" ? "fast" : ($corner eq "TT" ? "typ" : "slow")}]
-  read_liberty $::env(PARTITION_OUT)/attn_partition_$views.lib
+  foreach macro $macros {
+    read_liberty {*}$scope $platform/lib/NLDM/$macro.lib
+  }
+  if {$design eq "diamantina_attn"} {
+    set views [dict get {SS slow TT typ FF fast} $scene]
+    read_liberty {*}$scope $::env(PARTITION_OUT)/attn_partition_$views.lib
+  }
 }
 
 # Flops without a scan twin stay out, so that every register can be swapped for SDFH.

@@ -1,5 +1,5 @@
 # diamantina_attn, the top level, as built by the project's flow
-include = "signoff/diamantina_attn.limits.toml"
+include = ["signoff/diamantina_attn.limits.toml", "signoff/diamantina_attn.bumps.toml"]
 design = "design.json"
 
 [files]

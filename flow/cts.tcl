@@ -1,0 +1,211 @@
+# Clock tree, timing repair at both corners and detailed placement
+
+set corners {SS FF}
+source flow/setup.tcl
+read_db $out/place.odb
+read_sdc constraints/$design.func.sdc
+source $platform/setRC.tcl
+set_layers
+set_dont_use $dont_use
+
+# test input trees
+# buffer_ports left out the inputs that the constraints hold constant, so scan_en drove every SE pin straight
+# from the port. Each gets its input buffer here, and repair_design builds its tree with the case lifted.
+# insert_buffer crashes on these nets, so the buffer goes in by odb.
+set block [ord::get_db_block]
+foreach name {scan_en scan_mode} {
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} continue
+  set port_net [$port getNet]
+  set loads [$port_net getITerms]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_input]
+  set tree [odb::dbNet_create $block ${name}_tree]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tree
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $tree
+  lassign [$port getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  unset_case_analysis [get_ports $name]
+}
+global_connect
+estimate_parasitics -placement
+repair_design -verbose
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement {150 80}
+read_sdc constraints/$design.func.sdc
+
+# The platform's clock wire figure (51 ohm/um) is far above the M4 and M5 that the tree runs on.
+set_wire_rc -clock -layer M5
+
+# macro clock pins off the tree
+# The tree builder puts macros on a tree of their own, clocked well ahead of the registers, so their clock
+# pins are held apart here and joined to the register tree once it is built.
+set held {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {![string match *clk [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    lappend held $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+puts "Clock tree: [expr {[llength $held] / 2}] macro clock pins held apart"
+
+# tree
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+
+# The registers that a clock net reaches through buffers, not through clock gates.
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|HB)} [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# macro clock pins onto the register tree
+# Each macro pin gets a copy of the leaf buffer nearest to it, fed from the same net, so that the macro is
+# clocked with the registers around it. Hung on a leaf net itself, its 25 fF pin made that leaf late.
+set count 0
+foreach {pin net} $held {
+  if {[[[$pin getInst] getMaster] getName] ni $macros} continue
+  lassign [$pin getAvgXY] found x y
+  set leaf ""
+  set best 1e12
+  foreach sink [tree_sinks $net] {
+    set driver [[$sink getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set leaf [$driver getInst]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$count]
+  set macro_net [odb::dbNet_create $block clknet_macro_$count]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr count
+  puts "Clock tree: [[$pin getInst] getName]/[[$pin getMTerm] getName] beside [$leaf getName], [format %.1f [ord::dbu_to_microns $best]] um away"
+}
+
+# partition clock pins from the root
+# A partition has a tree of its own, as deep as ours, so each partition pin gets a buffer fed from the
+# clock port through a branch of its own, ahead of our tree.
+set port_net [[$block findBTerm clk] getNet]
+lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set partition_pins {}
+foreach {pin net} $held {
+  if {[[[$pin getInst] getMaster] getName] ni $macros} { lappend partition_pins $pin }
+}
+if {[llength $partition_pins]} {
+  set root [odb::dbInst_create $block $buffer_master clkbuf_partition_root]
+  set branch [odb::dbNet_create $block clknet_partition_root]
+  $branch setSigType CLOCK
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $branch
+  $root setLocation $port_x $port_y
+  $root setPlacementStatus PLACED
+  foreach pin $partition_pins {
+    set inst [$pin getInst]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_partition_[$inst getName]]
+    set partition_net [odb::dbNet_create $block clknet_partition_[$inst getName]]
+    $partition_net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $partition_net
+    $pin connect $partition_net
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+global_connect
+detailed_placement -max_displacement {150 80}
+repair_clock_nets
+
+# trunk delay
+# Our registers are then held back by buffers in series at the root, until they meet the partitions'
+# registers: the partition pin's arrival plus the partition's own insertion delay, which its slow view
+# gives as max_clock_tree_path.
+if {[llength $partition_pins]} {
+  set_propagated_clock [all_clocks]
+  set master_name [[[[lindex $partition_pins 0] getInst] getMaster] getName]
+  set view [open $::env(PARTITION_OUT)/${master_name}_slow.lib]
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} [read $view] -> insertion
+  close $view
+  for {set step 0} {$step < 12} {incr step} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk SS]
+    set late 0.0
+    foreach pin $partition_pins {
+      set vertex [lindex [[sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]] vertices] 0]
+      set arrival [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] clk SS] * 1e12}]
+      set late [expr {max($late, $arrival + $insertion - $mean)}]
+    }
+    puts "Clock tree: partitions' registers [format %.1f $late] ps after ours"
+    if {$late < 15} break
+    set delay [odb::dbInst_create $block $buffer_master clkbuf_trunk_delay_$step]
+    set delayed [odb::dbNet_create $block clknet_trunk_delay_$step]
+    $delayed setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [[$iterm getInst] getName] eq "clkbuf_partition_root"} continue
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    [$delay findITerm A] connect $port_net
+    [$delay findITerm Y] connect $delayed
+    $delay setLocation $port_x $port_y
+    $delay setPlacementStatus PLACED
+  }
+  global_connect
+  detailed_placement -max_displacement {150 80}
+}
+
+# The port budgets count from the registers' mean arrival, which the constraints find once the tree is built.
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "Before repair"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_latency
+
+# setup, then hold at both corners
+# The margin covers the block's hold inside the flat top, which reads a few ps worse than the block alone.
+repair_timing -setup -verbose -repair_tns 100
+repair_timing -hold -verbose -hold_margin 10
+
+# legal placement
+detailed_placement -max_displacement {150 80}
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+source flow/report.tcl
+global_connect
+write_db $out/cts.odb
