@@ -73,6 +73,12 @@ has been run on the design as it stands (see the runs table for figures).
      - Macros in facing pairs around a shared pin channel. Hold buffers counted in the area.
      - Partition placement: overflow and hold-buffer count after repair.
      - flow
+   * - R9a
+     - With the partition routed on M2 to M5, facing macro pairs leave pin-channel mouths of zero capacity and no horizontal layer over a macro, so global route overflows (about 19,000 to 21,000 gcells).
+     - high
+     - Every partition macro touches the core edge with its pins to open logic, and the query pair faces across a 70 um channel (specification, Floorplan).
+     - Partition global route: overflow after repair (run record ``partition_route``).
+     - flow, global route converged; detailed route not yet run
    * - R10
      - A west strip of 80 um cannot hold the banks and their registers.
      - high

@@ -18,6 +18,11 @@ partition, third RTL    placement, 232 x 136       -43.6     -0.24      n/a   0.
 partition, fourth RTL   placement, 232 x 136       -177.6    -23.87     n/a   0.099 / 1.40   n/a   16,597 (54%)
 partition, fifth RTL    placement, 232 x 136       -18.9     -0.04      n/a   0.098 / 1.34   n/a   16,479 (54%)
 partition, fifth RTL    placement, res_ready east  -21.4     -0.20      n/a   0.193 / 1.34   n/a   16,521 (54%)
+partition, fifth RTL    clock tree, facing pairs   -17.5     -0.02      +7.6  n/a            n/a   n/r (57%)
+partition, fifth RTL    global route, facing pairs stopped   n/a        n/a   21,486 gcells  n/a   n/r
+partition, fifth RTL    global route, back to back stopped   n/a        n/a   18,881 gcells  n/a   n/r
+partition, fifth RTL    clock tree, 70 um channel  -7.7      n/r        +8.1  n/a            n/a   n/r
+partition, fifth RTL    global route, 70 um chan.  -106.8    -7.7       -14.6 0              n/a   n/r
 top, first RTL          global placement           stopped   n/a        n/a   n/r            n/a   n/r
 top, second RTL         global placement           -843.5    -456.83    n/a   0.188 / 1.13   n/a   152,730 (85%)
 top, second RTL         placement                  stopped   n/a        n/a   0.188 / 1.13   n/a   n/a
@@ -68,6 +73,8 @@ Records
   Both levels with the partition's ``res_ready`` on its east edge.
 ``top_timing_fixes``
   The RTL changes for the top's failing paths and the placements after them.
+``partition_route``
+  The partition's global route and the four macro arrangements tried.
 ``top_timing_round2``
   The second round of RTL changes for the top, with its six placements.
 
