@@ -35,8 +35,10 @@ stalls the west stream's K/V beats within four cycles.
 Abutted timing
 --------------
 
-A tile's outputs to its east neighbour come straight from flops at the east
-pins, and its ``in_`` inputs go straight into flops at the west pins. Both
+A tile's outputs to its east neighbour come from flops at the east pins, and
+its ``in_`` data goes into flops at the west pins. ``in_valid`` passes the
+take logic first, and the own pin report read 333 ps from the pin to its
+registers at SS on the placed top of the sixth RTL, with ideal clocks. Both
 ends are registered because a tile driven to its 320 ps output budget into a
 neighbour at its 410 ps input budget would need 1.034 ns against the 0.882 ns
 left after uncertainty. The measured clock-to-pin and pin-to-register times
