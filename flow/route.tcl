@@ -2,15 +2,15 @@
 
 source flow/setup.tcl
 read_db $out/grt.odb
+set_layers
 
 detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer -drc_report_iter_step 10 -verbose 1
+  -drc_report_iter_step 10 -verbose 1
 
 # antennas, with one more pass of the router where diodes went in
 if {[check_antennas]} {
   if {[repair_antennas -iterations 3]} {
-    detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log \
-      -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+    detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -verbose 1
   }
 }
 check_antennas -report_file $out/route_antennas.rpt

@@ -41,9 +41,14 @@ overflow (M2 50%, M3 33%, M4 30%, M5 4% used). On global-route parasitics
 before repair it reads -106.8 ps of setup (TNS -7.7 ns) and -14.6 ps of
 hold. The clock stage of that floorplan inserted 8,906 hold buffers.
 
-Not done in this session: the repair after global route finished after these
-notes were written, and detailed route, fill, GDS, the routed views and the
-whole sign-off run have not been run on this floorplan. The ``res_ready``
+The repair on global-route parasitics took 27 minutes. Its first try
+stopped with GRT-0229 while the incremental router was left open through
+``repair_timing``, so the stage now opens it only around legalisation. After
+repair the partition reads -26.4 ps of setup (TNS -0.53 ns, in the softmax
+unit's exp2 step), +6.6 ps of hold and no overflow, at 57% utilisation.
+
+Not done yet: detailed route, fill, GDS, the routed views and the whole
+sign-off run on this floorplan. The ``res_ready``
 path into the result port's clock gate (-33.7 ps in the second trial) has the
 gate clocked about 180 ps ahead of the registers and needs a look in the
 RTL.
