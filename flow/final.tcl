@@ -6,7 +6,7 @@ read_db $out/route.odb
 
 # fill
 # Decap cells carry M1 inside, which the router never saw, so the gaps take plain fillers only.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

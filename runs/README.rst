@@ -24,6 +24,7 @@ partition, fifth RTL    global route, back to back stopped   n/a        n/a   18
 partition, fifth RTL    clock tree, 70 um channel  -7.7      n/r        +8.1  n/a            n/a   n/r
 partition, fifth RTL    global route, 70 um chan.  -106.8    -7.7       -14.6 0              n/a   n/r
 partition, fifth RTL    global route, repaired     -26.4     -0.53      +6.6  0              n/a   n/r (57%)
+partition, fifth RTL    detailed route             n/r       n/r        n/r   n/a            0     n/r
 top, first RTL          global placement           stopped   n/a        n/a   n/r            n/a   n/r
 top, second RTL         global placement           -843.5    -456.83    n/a   0.188 / 1.13   n/a   152,730 (85%)
 top, second RTL         placement                  stopped   n/a        n/a   0.188 / 1.13   n/a   n/a

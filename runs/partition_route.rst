@@ -47,8 +47,18 @@ stopped with GRT-0229 while the incremental router was left open through
 repair the partition reads -26.4 ps of setup (TNS -0.53 ns, in the softmax
 unit's exp2 step), +6.6 ps of hold and no overflow, at 57% utilisation.
 
-Not done yet: detailed route, fill, GDS, the routed views and the whole
-sign-off run on this floorplan. The ``res_ready``
+Detailed route then took 3,181 s at 8 threads and ended with no violations::
+
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final stage stopped at once on fill::
+
+    [ERROR DPL-0050] No fillers found for SLVTN.
+
+It offered only the LVT fillers, and rows next to SLVT cells need the SLVT
+ones. ``final.tcl`` now lists both, but the stage has not been run again, so
+fill, GDS, the routed views and the whole sign-off run are still to do.
+Timing was not reported after detailed route. The ``res_ready``
 path into the result port's clock gate (-33.7 ps in the second trial) has the
 gate clocked about 180 ps ahead of the registers and needs a look in the
 RTL.
