@@ -171,9 +171,10 @@ build/%/route.hash: build/%/grt.odb flow/setup.tcl flow/route.tcl FORCE
 build/%/route.odb: build/%/route.hash
 	$(call stage,route,flow/route.tcl)
 
-# ECO on the routed database: repair on extracted parasitics, then detailed route again. The partition's
-# final stage reads it; the top's reads its routed database until it has an ECO of its own.
-FINAL_FROM_$(PARTITION) := eco
+# ECO on the routed database: repair on extracted parasitics, then detailed route again, and threshold
+# swaps with no routing after it. The partition's final stage reads the swaps; the top's reads its routed
+# database until it has an ECO of its own.
+FINAL_FROM_$(PARTITION) := vt
 FINAL_FROM_$(TOP) := route
 build/%/eco.hash: build/%/route.odb flow/setup.tcl flow/eco.tcl constraints/%.func.sdc FORCE
 	$(hash)
@@ -181,8 +182,15 @@ build/%/eco.hash: build/%/route.odb flow/setup.tcl flow/eco.tcl constraints/%.fu
 build/%/eco.odb: build/%/eco.hash
 	$(call stage,eco,flow/eco.tcl)
 
+build/%/vt.hash: build/%/eco.odb flow/setup.tcl flow/vt_swap.tcl flow/vt_apply.tcl constraints/%.func.sdc FORCE
+	$(hash)
+
+build/%/vt.odb: build/%/vt.hash
+	$(call stage,vt_choose,flow/vt_swap.tcl)
+	$(call stage,vt,flow/vt_apply.tcl)
+
 # fill, final database, extraction
-build/$(PARTITION)/final.hash: build/$(PARTITION)/eco.odb
+build/$(PARTITION)/final.hash: build/$(PARTITION)/vt.odb
 build/$(TOP)/final.hash: build/$(TOP)/route.odb
 build/%/final.hash: flow/setup.tcl flow/final.tcl flow/report.tcl constraints/%.func.sdc FORCE
 	$(hash)

@@ -9,8 +9,8 @@ attn_partition,excepted_endpoints,0
 attn_partition,exceptions,2
 attn_partition,hold_slack_ns,0.009306
 attn_partition,period_ns,0.909
-attn_partition,power_mw,72.4946
-attn_partition,setup_slack_ns,-0.01614
+attn_partition,power_mw,72.5608
+attn_partition,setup_slack_ns,0.005333
 attn_partition,synth_cells,78791
 attn_partition,timed_endpoints,40778
 attn_partition,wire_length_um,487480
