@@ -9,6 +9,13 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_layers
 set_dont_use $dont_use
+
+# Over the partitions the top routes only on M6 and M7, with no cell pins below to reach, so those two layers
+# keep more of their tracks than the 0.25 that the cell areas need. On the same database, the router's
+# overflow after 15 rounds fell from 5,252 to 1,364 with 0.10 there (record top_route).
+if {$design eq "diamantina_attn"} {
+  set_global_routing_layer_adjustment M6-M7 0.10
+}
 set_propagated_clock [all_clocks]
 
 # partition edges
@@ -35,13 +42,29 @@ if {$design eq "diamantina_attn"} {
   }
 }
 
+# clock nets' routing rules at the top
+# The clock stage gives the tree's nets a non-default rule (double spacing). Where such a net crosses an
+# overflowing gcell, this OpenROAD's FastRoute drops the rule from that one net and starts its overflow
+# rounds again from the first; at the top that repeated for 2.5 hours without ending (record top_first_pass;
+# the behaviour is OpenROAD's issue "GRT: improve NDR-nets demotion"). The top's clock nets therefore route
+# at the default rule, which the rules of the kit allow; the partition keeps its rules.
+if {$design eq "diamantina_attn"} {
+  set ndr_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  puts "Clock nets routed at the default rule: $ndr_nets"
+}
+
 # route
-# At the top the router's extra rounds for overflow took 90 minutes for 19 rounds without ending, so there
-# they are bounded and the stage goes on with what overflow is left, which the stage log and the congestion
-# report give and detailed route must clear.
+# At the top the router's extra rounds for overflow are bounded, and the stage goes on with what overflow is
+# left, which the stage log and the congestion report give and detailed route must clear.
 pin_access
 if {$design eq "diamantina_attn"} {
-  global_route -congestion_report_file $out/grt_congestion.rpt -verbose -congestion_iterations 10 -allow_congestion
+  global_route -congestion_report_file $out/grt_congestion.rpt -verbose -congestion_iterations 15 -allow_congestion
 } else {
   global_route -congestion_report_file $out/grt_congestion.rpt -verbose
 }
@@ -54,6 +77,12 @@ report_worst_slack -min
 # repair, with the changed nets routed again after each legalisation
 # The router's incremental mode stops with GRT-0229 when it is left open during repair_timing, so it is
 # opened only around detailed placement.
+# At the top, repair on global-route parasitics routes the dirty nets again after every buffer, each time
+# over the whole congested grid: repair_design had done 28,000 of 87,000 nets and then none for 15 minutes
+# (record top_route). There the repairs read placement parasitics, and the router runs once after them.
+set repair_parasitics [expr {$design eq "diamantina_attn" ? "-placement" : "-global_routing"}]
+estimate_parasitics $repair_parasitics
+
 # repair_design passes over nets that the case analysis holds constant, so the test inputs are freed for it.
 set test_inputs [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $test_inputs
@@ -63,7 +92,7 @@ global_route -start_incremental
 detailed_placement -max_displacement {150 80}
 global_route -end_incremental
 
-estimate_parasitics -global_routing
+estimate_parasitics $repair_parasitics
 # At the top, setup is missed on a thousand endpoints by up to 300 ps, which the clock tree and the merge's
 # placement leave (record top_first_pass); a full repair there took 40 minutes at placement for 23 ps, so the
 # top repairs only its worst path here and leaves the rest to the next pass.

@@ -37,6 +37,10 @@ partition, fifth, rerun fill and extraction        -27.3     -0.51      +4.5   n
 partition, fifth, rerun sign-off, whole            -27.3     -0.505     +4.5   n/a            0     17,432 (57.0%)
 partition, fifth, rerun ECO, final stage           -16.1     -0.11      +9.3   n/a            0     17,529 (57%)
 partition, fifth, rerun sign-off after the ECO     -16.1     -0.114     +9.3   n/a            0     17,441 (57.1%)
+partition, fifth, rerun ECO round 2, all routed    -31.6     -0.30      +9.8   n/a            0     17,533 (57%)
+partition, fifth, rerun ECO round 2, changed nets  crashed   n/a        n/a    n/a            n/a   n/r
+partition, fifth, rerun threshold swaps, final     +3.9      0.00       +9.3   n/a            0     17,529 (57%)
+partition, fifth, rerun sign-off after the swaps   +5.3      0.000      +9.3   n/a            0     17,441 (57.1%)
 top, first RTL          global placement           stopped   n/a        n/a    n/r            n/a   n/r
 top, second RTL         global placement           -843.5    -456.83    n/a    0.188 / 1.13   n/a   152,730 (85%)
 top, second RTL         placement                  stopped   n/a        n/a    0.188 / 1.13   n/a   n/a
@@ -60,6 +64,9 @@ top, eighth RTL         global route               stopped   n/a        n/a    1
 top, eighth RTL, rerun  placement, early views     -333.8    -63.38     n/a    0.100 / 1.09   n/a   150,384 (84%)
 top, eighth RTL, rerun  clock tree, before repair  -470.7    -140.52    -211.9 n/a            n/a   n/r
 top, eighth RTL, rerun  clock tree                 -294.3    -98.39     -134.5 n/a            n/a   152,619 (85%)
+top, eighth RTL, rerun  clock tree, ECO views      -293.2    -98.40     -134.5 n/a            n/a   152,621 (85%)
+top, eighth RTL, rerun  global route, 0.25 probe   n/a       n/a        n/a    5,252 gcells   n/a   n/r
+top, eighth RTL, rerun  global route, 0.10 probe   n/a       n/a        n/a    1,364 gcells   n/a   n/r
 ======================= ========================== ========= ========== ====== ============== ===== ====================
 
 n/r: not recorded, because the log of that run was overwritten by the next.

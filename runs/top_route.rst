@@ -1,0 +1,91 @@
+Top global route: the clock nets' rules and the tracks over the partitions
+==========================================================================
+
+RTL of ``1bd9066``, on the top's placement of ``top_first_pass``. The probes
+read its clock-stage database of that record; the stage runs read the
+clock stage run again on the routed views of the partition's first ECO round
+(-293.2 ps, hold -134.5 ps, 6,714 hold buffers, 85%). Probes were run from a
+scratch script that repeats the start of ``flow/grt.tcl`` and stops after
+``global_route``; the stage runs are ``flow/grt.tcl`` itself, run by hand into
+a scratch folder, 8 threads.
+
+Why the stage did not end
+-------------------------
+
+The stage of ``top_first_pass`` printed this, over and over, for 2.5 hours::
+
+    [INFO GRT-0102] Start extra iteration 9/10
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_softmax_merge\/u_join\/g_lane\[3\].lane_clock
+    [INFO GRT-0102] Start extra iteration 1/10
+
+The clock stage gives each of the tree's 196 nets a non-default rule. When
+such a net crosses an overflowing gcell, this FastRoute drops the rule from
+that one net and starts the overflow rounds again from the first, so the
+bound on rounds never bites. OpenROAD's issues "GRT: improve NDR-nets
+demotion" and "grt: bound soft-NDR overflow-loop restarts" describe the same
+loop; the installed 26Q2 has no option to cap it. ``flow/grt.tcl`` now takes
+the rule off the top's clock nets before it routes. The partition, which
+routes without overflow, keeps its rules.
+
+Where the overflow is
+---------------------
+
+With the rules off and three rounds, the router ended in 4.5 minutes with
+15,103 overflow, 11,846 of it on M6. Sorted by place, most of it lies over
+the west partitions (4,430 over partition 0, 3,064 over partition 2, a
+third of it in gcells with no horizontal track left) and in the horizontal
+channel (2,124). Over a partition the top has M6 as its only horizontal
+layer, and the M8 straps' via stacks down to the partitions' M5 pins take
+3.2 um of every 20 um of it. A count of nets by their pins shows what
+crosses: 1,623 nets cross the line x = 118 um inside the west partitions,
+729 of them the crossbar's own, 201 ``bank_data`` and 129 of the forward
+pipeline, against about 600 a partition row that the floorplan plan allowed.
+
+Trials on the same database, 15 rounds, rules off:
+
+================================ ========== ======= ========= ===========
+layer adjustment                  overflow   M6      runtime   max a gcell
+================================ ========== ======= ========= ===========
+0.25 on M2 to M7 (the flow's)     5,252      3,351   50 min    4
+0.25 on M2 to M5, 0.10 on M6, M7  1,364      902     45 min    4
+================================ ========== ======= ========= ===========
+
+Over the partitions M6 and M7 carry only wires passing over, with no cell
+pins below them, so they need less reserve than the cell areas. The flow
+now sets 0.10 there at the top and bounds the rounds at 15. What is left
+lies in the horizontal channel (512), over partition 2 (376) and among the
+west strip's banks (207).
+
+The stage with both changes
+---------------------------
+
+The router ended after 15 rounds in 46 minutes, with the overflow the probe
+had predicted::
+
+    M6             3095912        677828           21.89%             4 /  0 / 939
+    Total         15982301       3763286           23.55%            10 /  8 / 1451
+    [INFO GRT-0303] Global routing runtime = 00:46:29
+    Before repair
+    tns max -275574.03
+    worst slack max -428.57
+    worst slack min -226.11
+
+Setup reads 135 ps worse on global-route parasitics than after the clock
+stage. The stage's ``repair_design`` then ran on global-route parasitics: it
+had reached 28,000 of about 87,000 nets and then logged nothing more for
+15 minutes, and a stack trace showed why: every repeater it inserts sends
+the dirty nets back to FastRoute, whose overflow check walks every edge of
+the congested grid. The run was stopped. At the top the stage now repairs
+on placement parasitics and routes once after each round of repair; the
+partition, which routes without overflow, keeps its global-route
+parasitics. That version was started at 06:10 and had not ended when this
+record was written.
+
+What this leaves for the floorplan
+----------------------------------
+
+The crossbar drives partitions 1 and 3 from the west strip, across the west
+partitions, and its logic is spread between the west strip and the
+channels, so its own nets cross as well. Either its words for the east
+partitions are registered in the vertical channel from a narrow bus, or the
+west partitions' rows take fewer passing wires; neither is made here.
