@@ -83,6 +83,20 @@ wires off ``k_req`` after the swaps::
 
 Utilisation is unchanged at 57.1% (own report: fail, over 53% + 3).
 
+A last try at the two slew pins, in scratch on the swapped database:
+``repair_design`` alone inserted 2 buffers (4 nets changed), and the wires of
+those nets and of the 12 nets crossing the new cells were taken off, 14 in
+all. Detailed route then counted a million violations on the nets it had
+kept::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 1023952 violations.
+
+and grew to 35 GB, when the kernel stopped it for memory (exit 137). So
+detailed route in this OpenROAD does not take a routed partition back
+incrementally, in any of the three tries (247, 395 and 14 nets); this is why
+both pins stay open.
+
 Sign-off after the swaps
 ------------------------
 
