@@ -78,8 +78,38 @@ the dirty nets back to FastRoute, whose overflow check walks every edge of
 the congested grid. The run was stopped. At the top the stage now repairs
 on placement parasitics and routes once after each round of repair; the
 partition, which routes without overflow, keeps its global-route
-parasitics. That version was started at 06:10 and had not ended when this
-record was written.
+parasitics.
+
+That version (``71d6029``) routed to the same 1,451 overflow in 41 minutes,
+and ``repair_design`` on placement parasitics took a few seconds::
+
+    [INFO RSZ-0034] Found 527 slew violations.
+    [INFO RSZ-0038] Inserted 534 buffers in 526 nets.
+
+The legalisation after it, with the router's incremental mode open, then
+crashed in the router's callback::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+     4# odb::dbInst::setOrient(odb::dbOrientType)
+     5# dpl::Opendp::updateDbInstLocations()
+
+The same sequence runs in the partition, where the router's parasitics are
+the live ones when its incremental mode opens. A third run (started 07:11,
+not committed) estimated global-route parasitics again before each
+incremental block. It routed to the same overflow in 37 minutes, inserted the
+same 534 buffers, and crashed at the same place with the same stack. So the
+cause is not the parasitics' source. The placement-parasitic repairs differ
+from the partition's sequence in one other way: the 534 new cells exist in
+no global route when the incremental mode opens. Next to try is running
+``global_route -start_incremental`` before ``repair_design``, as the ECO
+stage does. The top's global-route stage, as committed, stops at this
+crash, so the top still has no global-route database.
+
+Each edit of ``flow/grt.tcl`` here changes only what the top runs, so the
+partition's stage hash was recomputed by hand each time instead of routing
+the partition again.
 
 What this leaves for the floorplan
 ----------------------------------
