@@ -59,6 +59,41 @@ if {$design eq "diamantina_attn"} {
   puts "Clock nets routed at the default rule: $ndr_nets"
 }
 
+# repair ahead of the route at the top
+# At the top, repair on global-route parasitics routes the dirty nets again after every buffer, each time
+# over the whole congested grid: repair_design had done 28,000 of 87,000 nets and then none for 15 minutes
+# (record top_route). Repair on placement parasitics after the route, with the router's incremental mode
+# opened around legalisation, then crashed in the router's callback (signal 11 in addDirtyNet), also with
+# global-route parasitics estimated again first. Placement parasitics do not depend on the route, so the top
+# repairs on them before its one route, and the router keeps no state through the repairs.
+if {$design eq "diamantina_attn"} {
+  estimate_parasitics -placement
+  puts "Before repair"
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # The partition's timing views carry no slew limit on their pins, so a crossbar net that fans out to all
+  # four partitions reached them at 1.3 ns with placement parasitics and 3.4 ns after the route (record
+  # top_route). The cells' own limit (320 ps at SS) is applied to the whole level for the repair.
+  set_max_transition 320 [current_design]
+
+  # repair_design passes over nets that the case analysis holds constant, so the test inputs are freed for it.
+  set test_inputs [get_ports -quiet {scan_en scan_mode}]
+  unset_case_analysis $test_inputs
+  repair_design -verbose
+  set_case_analysis 0 $test_inputs
+  detailed_placement -max_displacement {150 80}
+
+  # Setup was repaired at the clock stage. What is left (-293 ps on the merge's pair flags, record
+  # top_first_pass) needs an RTL or floorplan change, and another setup repair there took 25 minutes for
+  # one path, so the top repairs only hold here.
+  estimate_parasitics -placement
+  repair_timing -hold -verbose -hold_margin 10
+  detailed_placement -max_displacement {150 80}
+  check_placement -verbose
+}
+
 # route
 # At the top the router's extra rounds for overflow are bounded, and the stage goes on with what overflow is
 # left, which the stage log and the congestion report give and detailed route must clear.
@@ -69,39 +104,34 @@ if {$design eq "diamantina_attn"} {
   global_route -congestion_report_file $out/grt_congestion.rpt -verbose
 }
 estimate_parasitics -global_routing
-puts "Before repair"
+puts [expr {$design eq "diamantina_attn" ? "After repair, on global-route parasitics" : "Before repair"}]
 report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# repair, with the changed nets routed again after each legalisation
+# repair at the partition, with the changed nets routed again after each legalisation
 # The router's incremental mode stops with GRT-0229 when it is left open during repair_timing, so it is
 # opened only around detailed placement.
-# At the top, repair on global-route parasitics routes the dirty nets again after every buffer, each time
-# over the whole congested grid: repair_design had done 28,000 of 87,000 nets and then none for 15 minutes
-# (record top_route). There the repairs read placement parasitics, and the router runs once after them.
-set repair_parasitics [expr {$design eq "diamantina_attn" ? "-placement" : "-global_routing"}]
-estimate_parasitics $repair_parasitics
+if {$design ne "diamantina_attn"} {
+  estimate_parasitics -global_routing
 
-# repair_design passes over nets that the case analysis holds constant, so the test inputs are freed for it.
-set test_inputs [get_ports -quiet {scan_en scan_mode}]
-unset_case_analysis $test_inputs
-repair_design -verbose
-set_case_analysis 0 $test_inputs
-global_route -start_incremental
-detailed_placement -max_displacement {150 80}
-global_route -end_incremental
+  # repair_design passes over nets that the case analysis holds constant, so the test inputs are freed for it.
+  set test_inputs [get_ports -quiet {scan_en scan_mode}]
+  unset_case_analysis $test_inputs
+  repair_design -verbose
+  set_case_analysis 0 $test_inputs
+  global_route -start_incremental
+  detailed_placement -max_displacement {150 80}
+  global_route -end_incremental
 
-estimate_parasitics $repair_parasitics
-# At the top, setup is missed on a thousand endpoints by up to 300 ps, which the clock tree and the merge's
-# placement leave (record top_first_pass); a full repair there took 40 minutes at placement for 23 ps, so the
-# top repairs only its worst path here and leaves the rest to the next pass.
-repair_timing -setup -verbose -repair_tns [expr {$design eq "diamantina_attn" ? 0 : 100}]
-repair_timing -hold -verbose -hold_margin 10
-global_route -start_incremental
-detailed_placement -max_displacement {150 80}
-global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
-check_placement -verbose
+  estimate_parasitics -global_routing
+  repair_timing -setup -verbose -repair_tns 100
+  repair_timing -hold -verbose -hold_margin 10
+  global_route -start_incremental
+  detailed_placement -max_displacement {150 80}
+  global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
+  check_placement -verbose
+}
 
 # antennas
 if {[check_antennas]} {

@@ -119,3 +119,61 @@ partitions, and its logic is spread between the west strip and the
 channels, so its own nets cross as well. Either its words for the east
 partitions are registered in the vertical channel from a narrow bus, or the
 west partitions' rows take fewer passing wires; neither is made here.
+
+Repair ahead of the route
+-------------------------
+
+The top now repairs on placement parasitics before its one global route, so
+the router keeps no state through the repairs and no incremental mode is
+opened. Placement parasitics do not depend on the route, so the repair sees
+what it saw before. A first run of that order, on the clock-stage database
+of the partition's first ECO views, ended without a crash: 527 slew nets
+took 534 buffers, a setup repair of the worst path took 25 minutes for
+67 ps (-293.2 to -226.1 ps), and 1,087 hold buffers left -59.9 ps. After
+the route (2,240 overflow, 53 minutes) it read -909.8 ps and hold
+-269.1 ps. The worst path is one net::
+
+    u_kv_crossbar/_10262_/Y (INVx4_ASAP7_75t_L)   fanout 4
+            1148.50 2380.32 ^ u_partition_1/kw_qaddr[2] (attn_partition)
+
+A crossbar address bit drives all four partitions from the west strip. With
+placement parasitics the slew at ``u_partition_1/kw_qaddr[2]`` is 1,335 ps
+and with the route's 3,443 ps, yet ``repair_design`` passed over it. The
+partition's timing views carry no slew limit on their pins, and the top's
+constraints set none. The stage now sets the cells' own limit
+(``set_max_transition 320`` on the level) before the repair. That found 649
+slew nets and took 838 buffers, and the hold repair, now that the nets into
+the partitions are buffered, went to +10.0 ps with 6,501 buffers (86%).
+
+That run routed to 2,719 overflow in 58 minutes and read -966.8 ps, TNS
+-340.7 ns and hold -169.0 ps on global-route parasitics. Its worst path is
+the merge's pair flags of ``top_first_pass``, now with 593 ps on one
+repeater's wire across partition 0::
+
+    u_softmax_merge/_9723_/Y (OA21x2_ASAP7_75t_SL)         51.12 1913.85
+    wire33157/Y (BUFx16f_ASAP7_75t_SL)                     593.45 2507.30
+    u_softmax_merge/g_pair[0].ready_held$_DFF_P_/D         170.30 2783.09
+
+Its database was lost. That version also held the clock nets from the
+repair by name, and the names of the gated trees' nets carry escaped
+slashes, so the stage log held 1,001 "not found" warnings from the timer.
+The flow's rule for stage logs failed the stage, and make deleted its
+database. The clock-net list came from a wrong reading: the repeaters on the
+clock's root nets (``wire44883`` and others) are the clock stage's own, from
+``repair_clock_nets`` (RSZ-0047, 21 long wires), which the stage balanced
+afterwards. The list was taken out, and the stage was run again.
+
+A first detailed route, on the first run's database (6 threads, not the
+flow's run), showed what the overflow costs::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 44651 violations.
+    [INFO DRT-0267] cpu time = 04:59:27, elapsed time = 00:51:41, memory = 20932.61 (MB), peak = 23171.20 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 20% with 51998 violations.
+
+At about 50 minutes a round with violations rising, the router's default of
+64 rounds is out of reach. For this first pass the top's detailed route
+stops after its first round, and its violations go to the sign-off's DRC.
+The overflow over the west partitions is the cause, and it is the next work
+on the floorplan.

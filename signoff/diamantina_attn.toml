@@ -1,6 +1,8 @@
 # diamantina_attn, the top level, as built by the project's flow
 include = ["signoff/diamantina_attn.limits.toml", "signoff/diamantina_attn.bumps.toml"]
 design = "design.json"
+# The top is 122,000 cells with four partitions flattened into its GDS: every tool's time-out is doubled.
+patience = 2
 
 [files]
 synth = "build/diamantina_attn/synth.v"
