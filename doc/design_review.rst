@@ -30,7 +30,7 @@ has been run on the design as it stands (see the runs table for figures).
      - high
      - Interface unchanged. The tile wrapper merges the forward with the next tile's header and Q. Both ends are registered at the pins.
      - The bench checks that ``fwd_`` equals the accepted K/V beats in order in every run. Pin times from sign-off timing and an own script at the first full layout.
-     - bench; pin times open
+     - bench; pin times measured on the first routed top (record ``top_first_gds``): two abutted tiles miss setup east to west by 212.5 ps there, with the top's clock unbalanced, so open
    * - R3
      - L = 240: dealing two pairs per partition puts a split half on a 32-tile partition and needs a ninth query slot.
      - high
@@ -114,4 +114,4 @@ has been run on the design as it stands (see the runs table for figures).
      - medium
      - Sign-off counts each hardened partition with its own run's power, which includes its cells and 1.2 mW for each of its 7 SRAMs.
      - The top's first IR run: its reported total against the sum of the levels.
-     - open
+     - the top's first whole sign-off run counts each partition with the 72.56 mW of its own run (391.0 mW in all, record ``top_first_gds``); its drop of 10.34% fails the 2% limit, so open

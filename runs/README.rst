@@ -11,63 +11,69 @@ global placement's final density overflow, with its weighted routing
 congestion after the slash. Area is the design area that OpenROAD reports,
 macros and taps included, with the utilisation of the core.
 
-======================= ========================== ========= ========== ====== ============== ===== ====================
-run                     stage                      WNS (ps)  TNS (ns)   hold   overflow       DRC   area (um2)
-======================= ========================== ========= ========== ====== ============== ===== ====================
-partition, first RTL    placement, 224 x 132       -19.4     -0.05      n/a    n/r            n/a   15,112 (53%)
-partition, second RTL   placement, 224 x 132       -122.6    -23.53     n/a    0.099 / 1.36   n/a   16,345 (57%)
-partition, third RTL    placement, 232 x 136       -43.6     -0.24      n/a    0.099 / 1.34   n/a   16,404 (53%)
-partition, fourth RTL   placement, 232 x 136       -177.6    -23.87     n/a    0.099 / 1.40   n/a   16,597 (54%)
-partition, fifth RTL    placement, 232 x 136       -18.9     -0.04      n/a    0.098 / 1.34   n/a   16,479 (54%)
-partition, fifth RTL    placement, res_ready east  -21.4     -0.20      n/a    0.193 / 1.34   n/a   16,521 (54%)
-partition, fifth RTL    clock tree, facing pairs   -17.5     -0.02      +7.6   n/a            n/a   n/r (57%)
-partition, fifth RTL    global route, facing pairs stopped   n/a        n/a    21,486 gcells  n/a   n/r
-partition, fifth RTL    global route, back to back stopped   n/a        n/a    18,881 gcells  n/a   n/r
-partition, fifth RTL    clock tree, 70 um channel  -7.7      n/r        +8.1   n/a            n/a   n/r
-partition, fifth RTL    global route, 70 um chan.  -106.8    -7.7       -14.6  0              n/a   n/r
-partition, fifth RTL    global route, repaired     -26.4     -0.53      +6.6   0              n/a   n/r (57%)
-partition, fifth RTL    detailed route             n/r       n/r        n/r    n/a            0     n/r
-partition, fifth RTL    fill and extraction        -17.5     -0.09      +4.0   n/a            0     17,557 (57%)
-partition, fifth RTL    sign-off, whole            -17.5     -0.094     +4.0   n/a            0     17,468 (57.2%)
-partition, fifth, rerun placement, rebuilt         +2.9      0.00       n/a    0.193 / n/r    n/a   16,350 (53%)
-partition, fifth, rerun clock tree, SRAMs up       -5.8      -0.01      +7.5   n/a            n/a   17,357 (57%)
-partition, fifth, rerun global route, repaired     -6.2      -0.05      +9.1   0              n/a   17,521 (57%)
-partition, fifth, rerun detailed route             n/r       n/r        n/r    n/a            0     n/r
-partition, fifth, rerun fill and extraction        -27.3     -0.51      +4.5   n/a            0     17,521 (57%)
-partition, fifth, rerun sign-off, whole            -27.3     -0.505     +4.5   n/a            0     17,432 (57.0%)
-partition, fifth, rerun ECO, final stage           -16.1     -0.11      +9.3   n/a            0     17,529 (57%)
-partition, fifth, rerun sign-off after the ECO     -16.1     -0.114     +9.3   n/a            0     17,441 (57.1%)
-partition, fifth, rerun ECO round 2, all routed    -31.6     -0.30      +9.8   n/a            0     17,533 (57%)
-partition, fifth, rerun ECO round 2, changed nets  crashed   n/a        n/a    n/a            n/a   n/r
-partition, fifth, rerun threshold swaps, final     +3.9      0.00       +9.3   n/a            0     17,529 (57%)
-partition, fifth, rerun sign-off after the swaps   +5.3      0.000      +9.3   n/a            0     17,441 (57.1%)
-top, first RTL          global placement           stopped   n/a        n/a    n/r            n/a   n/r
-top, second RTL         global placement           -843.5    -456.83    n/a    0.188 / 1.13   n/a   152,730 (85%)
-top, second RTL         placement                  stopped   n/a        n/a    0.188 / 1.13   n/a   n/a
-top, third RTL          placement                  -358.2    -5.44      n/a    0.100 / 1.16   n/a   149,213 (83%)
-top, fourth RTL         placement                  -488.2    -23.66     n/a    0.099 / 1.16   n/a   149,045 (83%)
-top, fifth RTL          placement, forward columns -247.8    -1.92      n/a    0.225 / n/r    n/a   148,889 (83%)
-top, sixth RTL          placement                  -65.4     -1.12      n/a    0.194 / 1.09   n/a   148,950 (83%)
-top, sixth RTL          placement, res_ready east  -65.2     -0.84      n/a    0.222 / n/r    n/a   148,905 (83%)
-top, sixth RTL          placement, crossbar column -152.8    -0.62      n/a    0.193 / n/r    n/a   148,994 (83%)
-top, seventh RTL, a     placement                  -75.4     -0.17      n/a    0.192 / 1.15   n/a   149,359 (83%)
-top, seventh RTL, b     placement                  -334.4    -120.24    n/a    0.100 / 1.18   n/a   149,904 (84%)
-top, seventh RTL, c     placement                  -35.3     -0.07      n/a    0.193 / 1.11   n/a   149,139 (83%)
-top, seventh RTL, d     placement                  -57.8     -0.48      n/a    0.195 / 1.10   n/a   149,159 (83%)
-top, seventh RTL, e     placement                  -37.1     -3.24      n/a    0.194 / 1.11   n/a   149,149 (83%)
-top, seventh RTL        placement                  -30.0     -2.28      n/a    0.194 / 1.10   n/a   149,160 (83%)
-top, eighth RTL         global placement           stopped   n/a        n/a    1.04 / n/r     n/a   n/r
-top, eighth RTL         placement, virtual repairs -36.6     -0.42      n/a    0.100 / n/r    n/a   150,329 (84%)
-top, eighth RTL         clock tree, before repair  -463.3    -37.99     -183.4 n/a            n/a   n/r
-top, eighth RTL         clock tree                 -425.8    -12.97     -133.8 n/a            n/a   152,317 (85%)
-top, eighth RTL         global route               stopped   n/a        n/a    19 rounds, n/r n/a   n/r
-top, eighth RTL, rerun  placement, early views     -333.8    -63.38     n/a    0.100 / 1.09   n/a   150,384 (84%)
-top, eighth RTL, rerun  clock tree, before repair  -470.7    -140.52    -211.9 n/a            n/a   n/r
-top, eighth RTL, rerun  clock tree                 -294.3    -98.39     -134.5 n/a            n/a   152,619 (85%)
-top, eighth RTL, rerun  clock tree, ECO views      -293.2    -98.40     -134.5 n/a            n/a   152,621 (85%)
-top, eighth RTL, rerun  global route, 0.25 probe   n/a       n/a        n/a    5,252 gcells   n/a   n/r
-top, eighth RTL, rerun  global route, 0.10 probe   n/a       n/a        n/a    1,364 gcells   n/a   n/r
-======================= ========================== ========= ========== ====== ============== ===== ====================
+======================= ========================== ========= ========== ====== ============== ====== ====================
+run                     stage                      WNS (ps)  TNS (ns)   hold   overflow       DRC    area (um2)
+======================= ========================== ========= ========== ====== ============== ====== ====================
+partition, first RTL    placement, 224 x 132       -19.4     -0.05      n/a    n/r            n/a    15,112 (53%)
+partition, second RTL   placement, 224 x 132       -122.6    -23.53     n/a    0.099 / 1.36   n/a    16,345 (57%)
+partition, third RTL    placement, 232 x 136       -43.6     -0.24      n/a    0.099 / 1.34   n/a    16,404 (53%)
+partition, fourth RTL   placement, 232 x 136       -177.6    -23.87     n/a    0.099 / 1.40   n/a    16,597 (54%)
+partition, fifth RTL    placement, 232 x 136       -18.9     -0.04      n/a    0.098 / 1.34   n/a    16,479 (54%)
+partition, fifth RTL    placement, res_ready east  -21.4     -0.20      n/a    0.193 / 1.34   n/a    16,521 (54%)
+partition, fifth RTL    clock tree, facing pairs   -17.5     -0.02      +7.6   n/a            n/a    n/r (57%)
+partition, fifth RTL    global route, facing pairs stopped   n/a        n/a    21,486 gcells  n/a    n/r
+partition, fifth RTL    global route, back to back stopped   n/a        n/a    18,881 gcells  n/a    n/r
+partition, fifth RTL    clock tree, 70 um channel  -7.7      n/r        +8.1   n/a            n/a    n/r
+partition, fifth RTL    global route, 70 um chan.  -106.8    -7.7       -14.6  0              n/a    n/r
+partition, fifth RTL    global route, repaired     -26.4     -0.53      +6.6   0              n/a    n/r (57%)
+partition, fifth RTL    detailed route             n/r       n/r        n/r    n/a            0      n/r
+partition, fifth RTL    fill and extraction        -17.5     -0.09      +4.0   n/a            0      17,557 (57%)
+partition, fifth RTL    sign-off, whole            -17.5     -0.094     +4.0   n/a            0      17,468 (57.2%)
+partition, fifth, rerun placement, rebuilt         +2.9      0.00       n/a    0.193 / n/r    n/a    16,350 (53%)
+partition, fifth, rerun clock tree, SRAMs up       -5.8      -0.01      +7.5   n/a            n/a    17,357 (57%)
+partition, fifth, rerun global route, repaired     -6.2      -0.05      +9.1   0              n/a    17,521 (57%)
+partition, fifth, rerun detailed route             n/r       n/r        n/r    n/a            0      n/r
+partition, fifth, rerun fill and extraction        -27.3     -0.51      +4.5   n/a            0      17,521 (57%)
+partition, fifth, rerun sign-off, whole            -27.3     -0.505     +4.5   n/a            0      17,432 (57.0%)
+partition, fifth, rerun ECO, final stage           -16.1     -0.11      +9.3   n/a            0      17,529 (57%)
+partition, fifth, rerun sign-off after the ECO     -16.1     -0.114     +9.3   n/a            0      17,441 (57.1%)
+partition, fifth, rerun ECO round 2, all routed    -31.6     -0.30      +9.8   n/a            0      17,533 (57%)
+partition, fifth, rerun ECO round 2, changed nets  crashed   n/a        n/a    n/a            n/a    n/r
+partition, fifth, rerun threshold swaps, final     +3.9      0.00       +9.3   n/a            0      17,529 (57%)
+partition, fifth, rerun sign-off after the swaps   +5.3      0.000      +9.3   n/a            0      17,441 (57.1%)
+top, first RTL          global placement           stopped   n/a        n/a    n/r            n/a    n/r
+top, second RTL         global placement           -843.5    -456.83    n/a    0.188 / 1.13   n/a    152,730 (85%)
+top, second RTL         placement                  stopped   n/a        n/a    0.188 / 1.13   n/a    n/a
+top, third RTL          placement                  -358.2    -5.44      n/a    0.100 / 1.16   n/a    149,213 (83%)
+top, fourth RTL         placement                  -488.2    -23.66     n/a    0.099 / 1.16   n/a    149,045 (83%)
+top, fifth RTL          placement, forward columns -247.8    -1.92      n/a    0.225 / n/r    n/a    148,889 (83%)
+top, sixth RTL          placement                  -65.4     -1.12      n/a    0.194 / 1.09   n/a    148,950 (83%)
+top, sixth RTL          placement, res_ready east  -65.2     -0.84      n/a    0.222 / n/r    n/a    148,905 (83%)
+top, sixth RTL          placement, crossbar column -152.8    -0.62      n/a    0.193 / n/r    n/a    148,994 (83%)
+top, seventh RTL, a     placement                  -75.4     -0.17      n/a    0.192 / 1.15   n/a    149,359 (83%)
+top, seventh RTL, b     placement                  -334.4    -120.24    n/a    0.100 / 1.18   n/a    149,904 (84%)
+top, seventh RTL, c     placement                  -35.3     -0.07      n/a    0.193 / 1.11   n/a    149,139 (83%)
+top, seventh RTL, d     placement                  -57.8     -0.48      n/a    0.195 / 1.10   n/a    149,159 (83%)
+top, seventh RTL, e     placement                  -37.1     -3.24      n/a    0.194 / 1.11   n/a    149,149 (83%)
+top, seventh RTL        placement                  -30.0     -2.28      n/a    0.194 / 1.10   n/a    149,160 (83%)
+top, eighth RTL         global placement           stopped   n/a        n/a    1.04 / n/r     n/a    n/r
+top, eighth RTL         placement, virtual repairs -36.6     -0.42      n/a    0.100 / n/r    n/a    150,329 (84%)
+top, eighth RTL         clock tree, before repair  -463.3    -37.99     -183.4 n/a            n/a    n/r
+top, eighth RTL         clock tree                 -425.8    -12.97     -133.8 n/a            n/a    152,317 (85%)
+top, eighth RTL         global route               stopped   n/a        n/a    19 rounds, n/r n/a    n/r
+top, eighth RTL, rerun  placement, early views     -333.8    -63.38     n/a    0.100 / 1.09   n/a    150,384 (84%)
+top, eighth RTL, rerun  clock tree, before repair  -470.7    -140.52    -211.9 n/a            n/a    n/r
+top, eighth RTL, rerun  clock tree                 -294.3    -98.39     -134.5 n/a            n/a    152,619 (85%)
+top, eighth RTL, rerun  clock tree, ECO views      -293.2    -98.40     -134.5 n/a            n/a    152,621 (85%)
+top, eighth RTL, rerun  global route, 0.25 probe   n/a       n/a        n/a    5,252 gcells   n/a    n/r
+top, eighth RTL, rerun  global route, 0.10 probe   n/a       n/a        n/a    1,364 gcells   n/a    n/r
+top, eighth RTL, rerun  clock tree, swap views     -293.2    -98.39     -134.5 n/a            n/a    152,621 (85%)
+top, eighth RTL, rerun  global route, repair 1st   -909.8    -437.34    -269.1 2,240 gcells   n/a    n/r
+top, eighth RTL, rerun  global route, slew limit   -966.8    -340.74    -169.0 2,719 gcells   n/a    153,326 (86%)
+top, eighth RTL, rerun  detailed route, 1 round    n/r       n/r        n/r    n/a            17,606 153,326 (86%)
+top, eighth RTL, rerun  fill and extraction        -822.5    -415.11    -229.6 n/a            17,606 153,326 (86%)
+top, eighth RTL, rerun  sign-off, whole            -822.5    -414.9     -229.6 n/a            4,244  153,326 (86%)
+======================= ========================== ========= ========== ====== ============== ====== ====================
 
 n/r: not recorded, because the log of that run was overwritten by the next.
 
@@ -119,9 +125,28 @@ Records
 ``top_clock``
   The top on the routed partition's views: global placement, placement, the
   partitions' clock balancing and the top's own tree.
+``partition_rerun``
+  The partition built again from an empty folder with its SRAM clocks
+  ahead of its registers.
+``partition_eco``
+  The partition's second ECO round and the threshold-swap stage that closed
+  its setup.
+``partition_slew_probe``
+  Swaps that keep every wire, tried on the partition's two slew pins.
+``top_first_pass``
+  The top's first pass on the rebuilt partition, from placement to a global
+  route that did not end.
+``top_clock_study``
+  Why the top's tree spreads, and a trial that narrowed it.
+``top_route``
+  The top's global route: the clock nets' rules, the tracks over the
+  partitions, and the repairs ahead of the route.
+``top_first_gds``
+  The top's first detailed route, GDS, whole sign-off run and flat timing.
 
-``attn_partition.final.png`` shows the routed partition (signal wiring in
-grey, white at the 99th percentile of its own density). The pictures
+``attn_partition.final.png`` and ``diamantina_attn.final.png`` show the
+routed levels (signal wiring in grey, white at the 99th percentile of its own
+density). The pictures
 ``attn_partition.place.png`` and ``diamantina_attn.place.png``
 show the last placement of each level (``make place-partition``, ``make
 place-top``): cell density in grey, SRAMs green, partitions blue and the core

@@ -70,9 +70,32 @@ from = ["rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronisers, so the tester drives the resets"
 
-# scan flops and chains from the layout flow
+# APB control and status, between apb_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.enable_bit", "u_apb_regs.clear_toggle", "u_apb_regs.publish_request", "u_apb_regs.publish_acknowledge"]
+reason = "control bit, clear toggle and the snapshot's request and acknowledge toggles, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_core_reset.stage_n", "u_apb_reset.logic_stage_n"]
+reason = "each domain's synchronised reset also clears the other domain's end of the handshake through that domain's own reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snapshot"]
+to = ["u_apb_regs.busy_copy", "u_apb_regs.header_error_copy", "u_apb_regs.header_errors_copy", "u_apb_regs.interval_copy", "u_apb_regs.kv_beats_copy", "u_apb_regs.segments_copy"]
+reason = "the snapshot is held while a request is open, and the copies load when the synchronised request toggles"
+
+# the control register uses only the enable and clear bits of a write
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "CTRL bits 31 to 2 read 0 and ignore writes (interface, APB registers)"
+
+# scan flops and chains from the layout flow; the partitions' chains are threaded through the top's
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "attn_partition/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for SDFH and stitched into chains after placement"
+reason = "flops are swapped for SDFH and stitched into chains after placement; the partitions' chain inputs, tied low in the synthesised top, then come from the top's chains and matter only while scan_en is 1"
