@@ -13,7 +13,12 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps every 2.7 um, which are also the partition's supply pins. The top draws the partition's current
+# at the middle of each pin, and with a pair every 5.4 um the 0.12 um pins carried 1.7 points of the top's
+# 2.2 to 2.5% (record top_grid). Twice the pins halve each one's current. Wider pins would serve as well, but
+# the kit's rules allow M5 only in odd multiples of 24 nm with each V4 as wide as its M5, which pdngen's via
+# arrays on a wide strap do not keep.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

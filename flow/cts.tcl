@@ -138,6 +138,41 @@ foreach {pin net} $held {
 if {[llength $partition_pins]} {
   source flow/diamantina_attn.clock.tcl
 }
+# leaf buffers beside their registers
+# The tree builder hangs each cluster of registers on the nearest tap of its H, so a small gated branch whose
+# registers lie in one corner of its box is driven from that box's middle: in the partition's second outline
+# eight registers of u_value's word gate sat 60 um from their leaf buffer, and three reached 61.3 ps of clock
+# slew at TT against the specification's 60 (record partition_second_outline). A leaf buffer more than 25 um
+# from the middle of its registers moves there; its input net, with a few buffer loads, takes the length.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+  }
+  if {!$leaf || !$loads} continue
+  lassign [$inst getLocation] x y
+  set middle_x [expr {round($sum_x / $loads)}]
+  set middle_y [expr {round($sum_y / $loads)}]
+  set distance [ord::dbu_to_microns [expr {abs($middle_x - $x) + abs($middle_y - $y)}]]
+  if {$distance <= 25} continue
+  $inst setLocation $middle_x $middle_y
+  incr moved
+  puts "Clock tree: [$inst getName] moved [format %.1f $distance] um to the middle of its $loads registers"
+}
+puts "Clock tree: $moved leaf buffers moved to their registers"
+
 global_connect
 detailed_placement -max_displacement {150 80}
 repair_clock_nets

@@ -107,9 +107,11 @@ puts "ECO: wires of $stripped nets taken off"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 global_connect
 detailed_route -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1
+reroute_violations $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1
 if {[check_antennas]} {
   if {[repair_antennas -iterations 3]} {
     detailed_route -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1
+    reroute_violations $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1
   }
 }
 check_antennas -report_file $out/eco_antennas.rpt

@@ -52,3 +52,36 @@ proc set_layers {} {
   set_global_routing_layer_adjustment M2-$top_layer 0.25
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 }
+
+# Nets that the router's last round left in a violation lose their wires and are routed again, up to two
+# times. The partition's second outline kept one M4 short between a query macro's edge pin and its data net
+# through the route and the ECO (record partition_second_outline); the router had reached its pin from an M5
+# wire over the macro.
+proc reroute_violations {report args} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 2} {incr round} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
+    if {![llength $names]} {
+      puts "Reroute: no violation left"
+      return
+    }
+    set count 0
+    foreach entry $names {
+      set name [string map {"\\" ""} [string range $entry 4 end]]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "Reroute: net $name of $report not found"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+    puts "Reroute round $round: wires of $count nets taken off"
+    detailed_route -output_drc $report {*}$args
+  }
+}
