@@ -182,7 +182,7 @@ runs/%.place.png: build/%/place.odb flow/image.py
 build/%/cts.hash: build/%/place.odb flow/setup.tcl flow/cts.tcl flow/report.tcl constraints/%.func.sdc FORCE
 	$(hash)
 
-build/$(TOP)/cts.hash: $(call views_for,cts)/$(PARTITION).lef $(call views_for,cts)/$(PARTITION)_slow.lib flow/$(TOP).clock.tcl
+build/$(TOP)/cts.hash: $(call views_for,cts)/$(PARTITION).lef $(call views_for,cts)/$(PARTITION)_slow.lib flow/$(TOP).clock.tcl flow/$(TOP).clock_roots.tcl flow/$(TOP).balance.tcl
 
 build/%/cts.odb: build/%/cts.hash
 	$(call stage,cts,flow/cts.tcl)
