@@ -175,6 +175,11 @@ build/%/place.hash: build/%/global.odb flow/setup.tcl flow/place.tcl constraints
 build/%/place.odb: build/%/place.hash
 	$(call stage,place,flow/place.tcl)
 
+build/$(TOP)/place.hash: flow/$(TOP).place.tcl
+
+build/$(TOP)/place.odb: build/%/place.odb: build/%/place.hash
+	$(call stage,place,flow/$(TOP).place.tcl)
+
 runs/%.place.png: build/%/place.odb flow/image.py
 	DESIGN=$* OUT=build/$* openroad -python -exit flow/image.py
 

@@ -30,6 +30,8 @@ set die_top [microns [[$block getDieArea] yMax]]
 place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$die_top - 0.048}]] -pin_size {0.024 0.096}
 
 # buses by name, each an ordered group
+# Scan ports stay above the west strip. Placed for wire length over the cluster, scan_in[2] ran down over
+# partition 0, where no repeater can sit, and reached partition 2 at 557 ps of slew (-93.6 ps at placement).
 set buses [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -49,6 +51,8 @@ if {![info exists ::pin_constraints_set]} {
       set region left:[clear_range 0]
     } elseif {[string match out_* $bus] || [string match fwd_* $bus]} {
       set region right:[clear_range $die_right]
+    } elseif {[string match scan_* $bus]} {
+      set region top:0-[expr {[microns [$west_box xMin]] - 5}]
     } else {
       set region top:*
     }
