@@ -3,6 +3,21 @@
 set corners {SS FF}
 source flow/setup.tcl
 read_db $out/place.odb
+
+# partition abstract
+# The top is placed on the partition's early abstract, and from the clock stage on it reads the routed views.
+# The routed abstract's obstructions differ, so the partitions are bound to it here, from a library of its
+# own name (the reader refuses a second library of the same name).
+if {$design eq "diamantina_attn"} {
+  file copy -force $::env(PARTITION_VIEWS)/attn_partition.lef $out/attn_partition_routed.lef
+  read_lef -lib $out/attn_partition_routed.lef
+  set routed [[[ord::get_db] findLib attn_partition_routed] findMaster attn_partition]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "attn_partition"} {
+      $inst swapMaster $routed
+    }
+  }
+}
 read_sdc constraints/$design.func.sdc
 source $platform/setRC.tcl
 set_layers
