@@ -7,28 +7,6 @@
 # overflow after 15 rounds fell from 5,252 to 1,364 with 0.10 there (record top_route).
 set_global_routing_layer_adjustment M6-M7 0.10
 
-# partition edges
-# The top is laid out on the partition's early abstract, whose obstructions stop up to 0.5 um short of the
-# routed abstract's at the north and south edges (1.057 um against 0.913 um from the south edge, 1.247 um
-# against 0.749 um from the north edge). Obstructions of the top's own along those two edges, on M1 to M5,
-# keep its wires off what the routed partition has there. They stop 1 um short of the west and east edges,
-# where the pins are: over the whole footprint they left the router's pin access without access points.
-set block [ord::get_db_block]
-set south [ord::microns_to_dbu 1.1]
-set north [ord::microns_to_dbu 1.3]
-set side [ord::microns_to_dbu 1.0]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "attn_partition"} continue
-  set box [$inst getBBox]
-  foreach layer {M1 M2 M3 M4 M5} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    odb::dbObstruction_create $block $tech_layer [expr {[$box xMin] + $side}] [$box yMin] \
-      [expr {[$box xMax] - $side}] [expr {[$box yMin] + $south}]
-    odb::dbObstruction_create $block $tech_layer [expr {[$box xMin] + $side}] [expr {[$box yMax] - $north}] \
-      [expr {[$box xMax] - $side}] [$box yMax]
-  }
-}
-
 # clock nets' routing rules at the top
 # The clock stage gives the tree's nets a non-default rule (double spacing). Where such a net crosses an
 # overflowing gcell, this OpenROAD's FastRoute drops the rule from that one net and starts its overflow
