@@ -30,8 +30,6 @@ set die_top [microns [[$block getDieArea] yMax]]
 place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$die_top - 0.048}]] -pin_size {0.024 0.096}
 
 # buses by name, each an ordered group
-# Scan ports stay above the west strip. Placed for wire length over the cluster, scan_in[2] ran down over
-# partition 0, where no repeater can sit, and reached partition 2 at 557 ps of slew (-93.6 ps at placement).
 set buses [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -51,8 +49,8 @@ if {![info exists ::pin_constraints_set]} {
       set region left:[clear_range 0]
     } elseif {[string match out_* $bus] || [string match fwd_* $bus]} {
       set region right:[clear_range $die_right]
-    } elseif {[string match scan_* $bus]} {
-      set region top:0-[expr {[microns [$west_box xMin]] - 5}]
+    } elseif {$bus eq "scan_in"} {
+      continue
     } else {
       set region top:*
     }
@@ -61,6 +59,26 @@ if {![info exists ::pin_constraints_set]} {
       set_io_pin_constraint -group -order -pin_names $names
     }
     set_io_pin_constraint -pin_names $names -region $region
+  }
+}
+# A core chain starts at its partition's west edge, so its scan_in sits above the west strip for partitions
+# 0 and 2 and above the vertical channel for partitions 1 and 3. Placed for wire length, scan_in[2] ran
+# down over partition 0, where no repeater can sit, and reached partition 2 at 557 ps of slew.
+if {![info exists ::scan_constraints_set]} {
+  set ::scan_constraints_set 1
+  set west_strip "0-[expr {[microns [$west_box xMin]] - 5}]"
+  set channel "[expr {$clock_x - 4}]-[expr {$clock_x + 4}]"
+  foreach name [lmap entry [dict get $buses scan_in] {lindex $entry 1}] {
+    regexp {\[([0-9]+)\]} $name -> index
+    set partition [$block findInst u_partition_$index]
+    if {$partition eq "NULL"} {
+      set region top:*
+    } elseif {[microns [[$partition getBBox] xMin]] < $clock_x} {
+      set region top:$west_strip
+    } else {
+      set region top:$channel
+    }
+    set_io_pin_constraint -pin_names [list $name] -region $region
   }
 }
 place_pins -hor_layers M4 -ver_layers M5 -exclude bottom:*
