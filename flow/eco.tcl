@@ -48,6 +48,64 @@ foreach net [$block getNets] {
 # repair, with the router's incremental mode open so that it routes again what the edits touch
 global_route -start_incremental
 
+# clock gates clocked ahead of their registers
+# The tree hangs a clock gate above its registers, so its enable is checked against an early clock while the
+# input budgets count from the port registers' mean arrival. At the partition's global route res_ready
+# missed the result port's gate by 37.6 ps, with the gate's 224 registers 26 to 68 ps ahead of that mean.
+# Such a gate gets buffers ahead of its clock pin, as long as its latest register stays within 20 ps after
+# the mean, under half the port registers' skew limit.
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+proc clock_arrival_ps {iterm} {
+  set vertex [lindex [[sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] clk SS] * 1e12}]
+}
+set mean [mean_clock_arrival clk SS]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [get_pins [$inst getName]/ENA]
+  set slack [get_property $enable slack_max]
+  if {$slack >= 0} continue
+  set arrivals [lmap sink [clock_sinks [[$inst findITerm GCLK] getNet]] {clock_arrival_ps $sink}]
+  set room [expr {$mean + 20 - [tcl::mathfunc::max {*}$arrivals]}]
+  puts "Clock gate [$inst getName]: enable slack [format %.1f $slack] ps, [llength $arrivals] registers at [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps, mean [format %.1f $mean] ps"
+  set count [expr {max(0, min(int($room / 20.0), int(ceil(-$slack / 20.0)) + 1))}]
+  set clock_pin [$inst findITerm CLK]
+  lassign [$inst getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set feed [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $delay_master "[$inst getName]_delay_$k"]
+    set delayed [odb::dbNet_create $block "[$inst getName]_delayed_$k"]
+    $delayed setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr gate_buffers
+  }
+  puts "Clock gate [$inst getName]: $count buffers ahead of its clock"
+}
+
+
 # repair_design passes over nets that the case analysis holds constant, so the test inputs are freed for it.
 set test_inputs [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $test_inputs
