@@ -27,16 +27,56 @@ proc in_units {name prefixes} {
   return 0
 }
 
+# glue logic of one strip
+# Synthesis names no unit for the gates between units, such as a reset stage's scan mux. The merge's mux was
+# left by the reset pin in the west strip, so its reset crossed the die twice (-423 ps at placement). A cell
+# with most of its loads in one strip's units and none in the other's goes with them, a few levels back.
+set strip_of {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[in_units $name $west_units]} {
+    dict set strip_of $name west
+  } elseif {[in_units $name $east_units]} {
+    dict set strip_of $name east
+  }
+}
+for {set level 0} {$level < 4} {incr level} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $strip_of $name] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set strips {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        set load_name [[$load getInst] getName]
+        lappend strips [expr {[dict exists $strip_of $load_name] ? [dict get $strip_of $load_name] : "none"}]
+      }
+      if {[llength [[$iterm getNet] getBTerms]]} { lappend strips none }
+    }
+    foreach strip {west east} {
+      set count [llength [lsearch -all $strips $strip]]
+      if {2 * $count > [llength $strips] && [llength [lsearch -all $strips [expr {$strip eq "west" ? "east" : "west"}]]] == 0} {
+        dict set found $name $strip
+      }
+    }
+  }
+  if {![dict size $found]} break
+  set strip_of [dict merge $strip_of $found]
+}
+
 set moved_west 0
 set moved_east 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
-  if {$x + $width > $cluster_west && [in_units [$inst getName] $west_units]} {
+  set strip [expr {[dict exists $strip_of [$inst getName]] ? [dict get $strip_of [$inst getName]] : "none"}]
+  if {$x + $width > $cluster_west && $strip eq "west"} {
     $inst setLocation [expr {$cluster_west - $margin - $width}] $y
     incr moved_west
-  } elseif {$x < $cluster_east && [in_units [$inst getName] $east_units]} {
+  } elseif {$x < $cluster_east && $strip eq "east"} {
     $inst setLocation [expr {$cluster_east + $margin}] $y
     incr moved_east
   }
