@@ -48,6 +48,35 @@ proc clock_buffer {name input x y} {
   return $output
 }
 
+# The wire repair's repeaters on a clock net are removed and their loads put back on the net.
+proc unbuffer_clock_net {net} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [string match clkbuf_* [$inst getName]]} continue
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      $iterm disconnect
+      [$inst findITerm Y] disconnect
+      foreach load [$output getITerms] {
+        $load disconnect
+        $load connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr found
+    }
+    incr removed $found
+  }
+  return $removed
+}
+
+# The tree builder's wire repair buffered the port's net out to the region roots, which move onto the H.
+puts "Clock H: [unbuffer_clock_net $port_net] repeaters taken off the port's net"
+
 # geometry
 set north_west [[$block findInst u_partition_0] getBBox]
 set north_east [[$block findInst u_partition_1] getBBox]
@@ -80,6 +109,28 @@ foreach pin $partition_pins {
   $pin connect $leg
 }
 puts "Clock H: [llength $h_nets] nets, centre at [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $channel_y] um"
+
+# region roots onto the H
+# The west strip's root hangs on the west bar and the forward column's on the east bar, each fixed 4.5 um
+# below its bar, so the two bars stay mirror images. Placed freely, the west root went 50 um into the strip
+# and its wire held partition 0 back by 4 ps against partition 2. The east strip's root came 40 ps late from
+# the east bar, so it is fed from a tap on the trunk beside the H's second buffer. No row crosses the
+# horizontal channel, and the tap drives the 240 um to the east strip alone.
+set tap [clock_buffer clkbuf_h_tap $trunk $channel_x [expr {$channel_y + 3 * $step}]]
+foreach {region feed x y} [list west $bar_west $west_x [expr {$channel_y - 3 * $step}] \
+                               channels $bar_east $channel_x [expr {$channel_y - 4 * $step}] \
+                               east $tap {} {}] {
+  set root [$block findInst clkbuf_region_$region]
+  if {$root eq "NULL"} continue
+  set input [$root findITerm A]
+  $input disconnect
+  $input connect $feed
+  if {$x eq ""} continue
+  lassign [clock_site $x $y] site_x site_y orient
+  $root setOrient $orient
+  $root setLocation $site_x $site_y
+  $root setPlacementStatus FIRM
+}
 
 # The H routes at double width and spacing, ahead of the signals, so that congestion cannot push it around.
 create_ndr -name clock_h -spacing {M4:M7 0.064} -width {M4:M7 0.064}
