@@ -8,9 +8,10 @@
 
 set block [ord::get_db_block]
 set west_units {u_kv_input/ u_kv_banks u_kv_crossbar/ u_tile_scheduler/ u_apb_regs/ u_core_reset/ u_apb_reset/
-                u_input_reset/ u_crossbar_reset/ u_scheduler_reset/ u_apb_core_reset/}
-# The merge's reset stage drives only the merge, so it goes east with it.
-set east_units {u_softmax_merge/ u_merge_reset}
+                u_input_reset/ u_crossbar_reset/ u_scheduler_reset/ u_apb_core_reset/ segment_done_west}
+# The merge's reset stage drives only the merge, so it goes east with it, as do the registers that end the
+# row counts' crossing to the merge (seg_rows_east, left west by the scheduler: -139.9 ps at placement).
+set east_units {u_softmax_merge/ u_merge_reset seg_rows_east segment_done_east}
 set cluster_west 1e12
 set cluster_east 0
 foreach index {0 1 2 3} {

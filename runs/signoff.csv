@@ -2,18 +2,18 @@ name,figure,value
 attn_partition,bench_drained_forward_latency,5
 attn_partition,bench_forward_latency,5
 attn_partition,bench_segment_cycles,72448
-attn_partition,cell_area_um2,11049.7
+attn_partition,cell_area_um2,11193.3
 attn_partition,core_area_um2,33011.9
 attn_partition,die_area_um2,33872
 attn_partition,excepted_endpoints,0
 attn_partition,exceptions,2
-attn_partition,hold_slack_ns,-0.006265
+attn_partition,hold_slack_ns,0.00607
 attn_partition,period_ns,0.909
-attn_partition,power_mw,71.7447
-attn_partition,setup_slack_ns,0.013772
+attn_partition,power_mw,72.2846
+attn_partition,setup_slack_ns,0.011351
 attn_partition,synth_cells,78791
 attn_partition,timed_endpoints,40778
-attn_partition,wire_length_um,470532
+attn_partition,wire_length_um,479008
 diamantina_attn,bench_drained_forward_latency,5
 diamantina_attn,bench_forward_latency,5
 diamantina_attn,bench_segment_cycles,72448
