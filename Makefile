@@ -234,9 +234,10 @@ build/%/final.def build/%/final.spef: build/%/final.odb ;
 
 # GDS from the DEF, with the kit cells' layout and, at the top, the partition's
 KIT := $(FLOW_HOME)/platforms/asap7
-STREAM_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-              $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS_$*),$(KIT)/lef/$(macro).lef) \
-              $(if $(filter $(TOP),$*),build/$(PARTITION)/$(PARTITION).lef)
+stream_lefs = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS_$(1)),$(KIT)/lef/$(macro).lef) \
+              $(if $(filter $(TOP),$(1)),build/$(PARTITION)/$(PARTITION).lef)
+STREAM_LEFS = $(call stream_lefs,$*)
 STREAM_GDS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 MACROS_$(PARTITION) := fakeram7_64x256 fakeram_256x64 fakeregfile_64x64
 MACROS_$(TOP) := fakeram_256x128 fakeram7_256x256 fakeregfile_64x64
@@ -308,6 +309,54 @@ signoff: build/$(PARTITION)/final.gds build/$(TOP)/final.gds signoff/$(TOP).bump
 	status=$$?; \
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(NUM_CORES) || status=1; \
 	exit $$status
+
+# Revision B: the base's final top moved into the outline without the north strip, by ECO on that
+# database (flow/diamantina_attn.revision_b.tcl). The netlists, the partitions and the base's stage scripts
+# are shared, so the ECO and the final stage run with the top's DESIGN and revision B's own OUT, and the
+# final stage reads the ECO's database.
+TOP_B := $(TOP)_b
+
+OPENROAD_B = DESIGN=$(TOP) OUT=build/$(TOP_B) BASE_OUT=build/$(TOP) PARTITION_OUT=build/$(PARTITION) \
+             PARTITION_VIEWS=build/$(PARTITION) FINAL_FROM=outline \
+             openroad -exit -no_init -threads $(NUM_CORES)
+
+define stage_b
+	@mkdir -p build/$(TOP_B)
+	@date +%s > build/$(TOP_B)/$(1).start
+	$(OPENROAD_B) -log build/$(TOP_B)/$(1).log $(2)
+	@! grep -E '$(UNMATCHED)' build/$(TOP_B)/$(1).log
+	@echo "$(1) $$(( $$(date +%s) - $$(cat build/$(TOP_B)/$(1).start) )) s" >> build/$(TOP_B)/times.txt
+endef
+
+.PHONY: outline-b final-b signoff-b
+outline-b: build/$(TOP_B)/outline.odb
+final-b: build/$(TOP_B)/final.gds
+
+build/$(TOP_B)/outline.hash: build/$(TOP)/final.odb build/$(PARTITION)/$(PARTITION)_slow.lib flow/setup.tcl \
+                             flow/$(TOP).revision_b.tcl FORCE
+	$(hash)
+
+build/$(TOP_B)/outline.odb: build/$(TOP_B)/outline.hash
+	$(call stage_b,outline,flow/$(TOP).revision_b.tcl)
+
+build/$(TOP_B)/final.hash: build/$(TOP_B)/outline.odb flow/setup.tcl flow/final.tcl flow/report.tcl \
+                           constraints/$(TOP).func.sdc FORCE
+	$(hash)
+
+build/$(TOP_B)/final.odb: build/$(TOP_B)/final.hash
+	$(call stage_b,final,flow/final.tcl)
+
+build/$(TOP_B)/final.gds: build/$(TOP_B)/final.def flow/stream.py build/$(PARTITION)/final.gds
+	klayout -zz -r flow/stream.py -rd design=$(TOP) -rd def_file=$< -rd lef_files="$(call stream_lefs,$(TOP))" \
+	  -rd gds_files="$(STREAM_GDS)" -rd block_gds=build/$(PARTITION)/final.gds \
+	  -rd out_file=$@ > build/$(TOP_B)/stream.log 2>&1 || { tail -20 build/$(TOP_B)/stream.log; exit 1; }
+
+# revision B's bumps: the base's pitch on its own M9 straps, which end at the new edge
+signoff/$(TOP_B).bumps.toml: build/$(TOP_B)/final.odb flow/bumps.py
+	DESIGN=$(TOP) OUT=build/$(TOP_B) BUMPS_ODB=$< BUMPS_FILE=$@ openroad -python -exit flow/bumps.py
+
+signoff-b: build/$(TOP_B)/final.gds signoff/$(TOP_B).bumps.toml
+	signoff run signoff/$(TOP_B).toml --out build/signoff/$(TOP_B) -j $(NUM_CORES)
 
 # checks
 CHECK_FLOORPLAN = openroad -python -exit flow/check_floorplan.py
