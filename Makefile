@@ -328,7 +328,7 @@ define stage_b
 	@echo "$(1) $$(( $$(date +%s) - $$(cat build/$(TOP_B)/$(1).start) )) s" >> build/$(TOP_B)/times.txt
 endef
 
-.PHONY: outline-b final-b signoff-b
+.PHONY: outline-b final-b signoff-b handoff handoff-faults
 outline-b: build/$(TOP_B)/outline.odb
 final-b: build/$(TOP_B)/final.gds
 
@@ -357,6 +357,49 @@ signoff/$(TOP_B).bumps.toml: build/$(TOP_B)/final.odb flow/bumps.py
 
 signoff-b: build/$(TOP_B)/final.gds signoff/$(TOP_B).bumps.toml
 	signoff run signoff/$(TOP_B).toml --out build/signoff/$(TOP_B) -j $(NUM_CORES)
+
+# Hand-off views of each revision: the top's abstract, its Liberty one corner a session, and its pin
+# table, from the final database and its SPEF.
+define abstract_rules
+build/$(1)/abstract.hash: build/$(1)/final.odb build/$(1)/final.spef build/$(PARTITION)/$(PARTITION)_slow.lib \
+                          flow/setup.tcl flow/$(TOP).views.tcl constraints/$(TOP).views.sdc FORCE
+	$$(hash)
+
+build/$(1)/abstract/$(TOP).lef build/$(1)/abstract/pins.csv $(foreach view,slow typ fast,build/$(1)/abstract/$(TOP)_$(view).lib) &: \
+  build/$(1)/abstract.hash
+	mkdir -p build/$(1)/abstract
+	for corner in SS TT FF; do \
+	  DESIGN=$(TOP) OUT=build/$(1) PARTITION_VIEWS=build/$(PARTITION) CORNER=$$$$corner VIEW_OUT=build/$(1)/abstract \
+	    openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/abstract/views_$$$$corner.log flow/$(TOP).views.tcl || exit 1; \
+	  ! grep -E '$$(UNMATCHED)' build/$(1)/abstract/views_$$$$corner.log || exit 1; \
+	done
+endef
+$(foreach revision,$(TOP) $(TOP_B),$(eval $(call abstract_rules,$(revision))))
+
+# Each revision's folder under build/handoff holds its GDS, netlist, SPEF, abstract, Liberty by corner, SDC
+# by mode and pin table. The pins of both must pass the revision check first.
+HANDOFF := build/handoff
+HANDOFF_FILES = build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef build/$(1)/abstract/$(TOP).lef \
+                build/$(1)/abstract/pins.csv
+
+handoff: $(foreach revision,$(TOP) $(TOP_B),$(call HANDOFF_FILES,$(revision)))
+	python3 flow/check_revision_pins.py build/$(TOP)/abstract/pins.csv build/$(TOP_B)/abstract/pins.csv
+	for revision in $(TOP) $(TOP_B); do \
+	  folder=$(HANDOFF)/$$revision; rm -rf $$folder; mkdir -p $$folder; \
+	  cp build/$$revision/final.gds $$folder/$(TOP).gds; \
+	  cp build/$$revision/final.v $$folder/$(TOP).v; \
+	  cp build/$$revision/final.spef $$folder/$(TOP).spef; \
+	  cp build/$$revision/abstract/$(TOP).lef build/$$revision/abstract/$(TOP)_*.lib $$folder/; \
+	  cp build/$$revision/abstract/pins.csv $$folder/$(TOP).pins.csv; \
+	  cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $$folder/; \
+	done
+	ls -l $(HANDOFF)/*
+
+# The pin check must fail on a west pin moved, on two north pins swapped and on an east pin taken away.
+handoff-faults: build/$(TOP)/abstract/pins.csv build/$(TOP_B)/abstract/pins.csv
+	$(call fails,python3 flow/check_revision_pins.py --fault west $^,FAIL west)
+	$(call fails,python3 flow/check_revision_pins.py --fault order $^,FAIL north)
+	$(call fails,python3 flow/check_revision_pins.py --fault missing $^,FAIL east)
 
 # checks
 CHECK_FLOORPLAN = openroad -python -exit flow/check_floorplan.py
