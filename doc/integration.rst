@@ -21,6 +21,76 @@ two tiles abut. North pins keep their order.
 Signal routing inside the tile uses M1 to M7. M8 and M9 carry the tile's
 power grid, which the chip grid feeds at its bumps.
 
+Revision B
+----------
+
+Revision B is the same tile in an outline 12% shorter, for the stepping in
+which the HBM controller to the north takes a strip along our north edge.
+Both revisions ship. The base floorplan already keeps that strip free: it
+holds no row, no cell and no macro, and the core ends below it. Revision B is
+made from the base's routed database by an ECO
+(``flow/diamantina_attn.revision_b.tcl``), which brings the die's north edge
+down to the core's margin, so no cell has to move.
+
+================== ========================= =========================
+item               base                      revision B
+================== ========================= =========================
+die (um)           630.320 x 350.364         630.320 x 308.320
+die area (um2)     220,841                   194,340
+core (um)          2.160 to 628.128 in x,    the same
+                   2.160 to 308.070 in y
+north strip (um)   42.044, free              removed
+================== ========================= =========================
+
+The partitions, the SRAMs, every standard cell, the core and the rows are
+where the base has them, and so are the west and east pins. A west or east
+pin has exactly the same coordinates from the south-west corner in both
+revisions, so a revision B tile abuts a base tile as well as another of its
+own. The north pins (APB, ``clk``, ``apb_clk``, the resets and scan) keep
+their layer (M5), their x and their order, and come down with the edge by
+42.044 um. For example, ``clk`` stays above the vertical channel and touches
+the north edge in both. The power grid below the new edge is unchanged. The
+M9 straps that ran on into the strip end at the new edge, and the bumps keep
+the base's 50 um pitch on them. Nets whose wires lay in the strip, and the
+nets of the north pins, are routed again.
+
+Revision B is signed off on its own, with the same limits as the base and a
+die-area goal of 195,360 um2 (the base's 222,000 less 12%), and its
+sign-off also confirms that the netlist, the placement and the west and east
+pins are the base's (``signoff/diamantina_attn_b.toml``).
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both revisions into
+``build/handoff/diamantina_attn/`` and ``build/handoff/diamantina_attn_b/``,
+after checking that the west and east pins of revision B are the base's and
+that its north pins are in the base's order. Each folder holds:
+
+=============================== ===============================================
+file                            contents
+=============================== ===============================================
+``diamantina_attn.gds``         layout, with the partitions' layout in place
+``diamantina_attn.v``           final netlist (taps and fill left out)
+``diamantina_attn.spef``        extracted parasitics, one set for every corner
+``diamantina_attn.lef``         abstract
+``diamantina_attn_slow.lib``,   timing model at SS, TT and FF, without
+``_typ.lib``, ``_fast.lib``     uncertainty, drivers or loads
+``diamantina_attn.func.sdc``,   constraints of the functional and the scan
+``diamantina_attn.shift.sdc``   shift mode
+``diamantina_attn.pins.csv``    pin table: edge, order along the edge, port,
+                                direction, layer and centre from the die's
+                                south-west corner
+=============================== ===============================================
+
+The pin table counts the west and east pins from the south and the north
+pins from the west. The timing model leaves the test inputs free, so that it
+serves both modes, and its reset pins and crossings between ``clk`` and
+``apb_clk`` have no arcs because each ends on a synchroniser. Note that both
+SDC files source the sign-off's ``sdc.tcl`` for ``at_mean_arrival``, the
+reference of the port budgets (Abutted timing), so a chip's own timing run
+needs that procedure or its own equivalent.
+
 Forward stream
 --------------
 
