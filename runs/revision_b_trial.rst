@@ -5,9 +5,10 @@ Revision B's ECO (``flow/diamantina_attn.revision_b.tcl``) and the stages
 after it were tried on the latest routed top that exists, the first
 floorplan's final database of flow ``2e38256`` (record ``top_first_gds``):
 630.32 x 327.636 um, core top at 288.09 um, 17,606 router violations after
-its one detailed-route round, and not signed off. The aim was a script that runs end to end with the right
-geometry, not a clean layout. Every run was a copy of that database in a
-scratch folder, with the scripts of this branch, at 4 threads.
+its one detailed-route round, and not signed off. The aim was a script that
+runs end to end with the right geometry, not a clean layout. Every run was
+on a copy of that database in a scratch folder, with the scripts of this
+branch, at 4 threads.
 
 What the ECO does
 -----------------
@@ -25,28 +26,31 @@ core (the second floorplan's strip is 42.044 um, to 308.320 um). The log::
     [INFO PSM-0040] All shapes on net VSS are connected.
 
 The first floorplan's router had used the strip for 913 nets, the 63 nets
-of the north pins among them (the 30 unread APB write bits have no net to
-route). This grid stopped its M9 straps at the core, so no supply shape was
-cut here.
+of the north pins among them (the 30 unread APB write bits have nothing to
+route to). This grid stopped its M9 straps at the core, so no supply shape
+was cut here.
 
-Three tries failed before this one. ``odb::Rect`` with four numbers is read
-as an object name and three numbers, so the die goes in through
+Four tries stopped before this one. ``odb::Rect`` with four numbers is
+read as an object name and three numbers, so the die goes in through
 ``odb::new_Rect``. The incremental global router rerouted nothing
 (``rerouting 0 nets``): taking a net's wires off and reconnecting one of its
 terminals does not mark it, and the base's guides still covered its pins.
 The touched nets now lose their guides as well and go to a plain global
 route of those nets alone (``grt::add_net_to_route``), which sees the other
-nets' wires as blockages. Its overflow rounds then ran past 30 minutes, so
-they are bounded to 15 with the overflow left to detailed route, as in the
-top's own global route (664 overflow, 538 of it on M6, in a top whose own
-global route had left 2,719).
+nets' wires as blockages. Its overflow rounds then ran for 20 minutes with
+30 of 50 done, so they are bounded to 15 and the overflow is left to
+detailed route, as in the top's own global route (664 overflow here, 538 of
+it on M6, where the top's own global route had left 2,719). Last, the 30
+unread APB write bits had been counted with the north pins' nets and had no
+guides, so a north pin's net is routed again only if it has a second
+terminal.
 
 Geometry on the second floorplan
 --------------------------------
 
 The same steps up to the global route, run on databases of the second
-floorplan from the main build, check the outline code where the base will
-use it:
+floorplan from the main checkout's build as it stood at the times given,
+check the outline code where the base will use it:
 
 ============================== ============================================
 database                       result
@@ -72,8 +76,9 @@ final database.
 Detailed route
 --------------
 
-Both detailed routes of the 913 nets stopped in round 0 (``ROUTE_LAST_ROUND=2``,
-so that the router would not go on to the first floorplan's own markers).
+Both detailed routes of the 913 nets stopped in round 0
+(``ROUTE_LAST_ROUND=2``, so that the router would not go on to the first
+floorplan's own markers).
 The first was stopped by our own memory guard with 25.5 GB resident, while
 the partition's ECO held 22.5 GB on the same machine. The second started
 with 32 GB available and was killed by the kernel 14 minutes into round 0,
@@ -107,8 +112,9 @@ final netlist              ``final.v``              the same, byte for byte
 GDS                        186 cells                186 cells, 0 empty
 ========================== ======================== ========================
 
-``signoff run signoff/diamantina_attn_b.toml --only design,placement,frozen,goals``
-with ``-D base=`` and ``-D revision=`` at the scratch folders::
+``signoff run signoff/diamantina_attn_b.toml`` with ``--only
+design,placement,frozen,goals`` and ``-D base=`` and ``-D revision=`` at the
+scratch folders::
 
     PASS  placement    4 of 4 items passed, 51 s
     PASS  frozen       8 of 8 items passed, 160 s
