@@ -81,6 +81,12 @@ partition, 232 x 146    threshold swaps, final     -6.8      -0.01      +4.3   n
 partition, 232 x 146    sign-off, whole            +13.8     0          -6.3   n/a            1      33,012 core (52.4%)
 top, second floorplan   placement, blocked rows    stopped   n/a        n/a    n/r            n/a    n/r
 top, second floorplan   placement                  -211.6    -10.55     n/a    0.220 / n/r    n/a    159,796 (83%)
+partition, closure      placement                  +1.5      0.00       n/a    n/r            n/a    16,385 (50%)
+partition, closure      clock tree                 -25.6     -0.04      +7.0   n/a            n/a    n/r (52%)
+partition, closure      global route, repaired     -37.6     -0.19      -1.9   0              n/a    17,398 (53%)
+partition, closure      detailed route, extracted  -28.5     -0.13      +4.0   n/a            0      17,398 (53%)
+partition, closure      ECO and swaps, final       -9.4      -0.02      +6.1   n/a            0      17,444 (53%)
+partition, closure      sign-off, whole            +11.4     0          +6.1   n/a            0      33,012 core (52.8%)
 ======================= ========================== ========= ========== ====== ============== ====== ====================
 
 n/r: not recorded, because the log of that run was overwritten by the next.
@@ -162,6 +168,14 @@ Records
 ``top_second_floorplan``
   The top's second floorplan to placement: keeping the units in their
   strips, and the misses left at placement.
+``top_clock_regions``
+  The top's registers on a clock root per region, balanced to the
+  partitions' registers, tried on the second floorplan's placement.
+``revision_b_trial``
+  The outline change by ECO, tried on the first floorplan's routed top.
+``partition_closure``
+  The partition rebuilt with its three sign-off misses fixed at their
+  causes, to SIGNOFF PASS.
 
 ``attn_partition.final.png`` and ``diamantina_attn.final.png`` show the
 routed levels (signal wiring in grey, white at the 99th percentile of its own
