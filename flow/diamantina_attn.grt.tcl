@@ -66,3 +66,17 @@ puts "After repair, on global-route parasitics"
 report_tns
 report_worst_slack -max
 report_worst_slack -min
+
+# clock on global-route parasitics
+# The clock stage balanced the H against the region trees with every clock wire estimated on M5 at single
+# width, while the H routes at double width, mostly on M6 and M7.
+source flow/clock_report.tcl
+clock_report SS
+set view [open $::env(PARTITION_VIEWS)/attn_partition_slow.lib]
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} [read $view] -> insertion
+close $view
+foreach index {0 1 2 3} {
+  set vertex [lindex [[sta::find_pin u_partition_$index/clk] vertices] 0]
+  set arrival [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] clk SS] * 1e12}]
+  puts [format "Clock: u_partition_%d pin %.1f ps, registers %.1f ps" $index $arrival [expr {$arrival + $insertion}]]
+}
