@@ -147,13 +147,13 @@ has been run on the design as it stands (see the runs table for figures).
      - high
      - Strips strapped like the partition (M5 across the banks' supply pins and over the rows, tied to M8 and M9), M8 and M9 denser over the strips only, static drop read on the placed design.
      - Static drop of the placed top, then sign-off ``ir``.
-     - open: the new grid reads 2.23% and 2.47% on the first top's placement before routing (record ``top_grid``), the partitions' own pins carrying 1.7 points
+     - flow, before routing: with the partition's M5 pins every 2.7 um the placed top of the second floorplan reads 1.58% (VDD) and 1.86% (VSS) in ``make ir-placed`` (record ``top_grid``, last section); sign-off ``ir`` on a routed top not run
    * - T6
      - A west partition's result bit crosses the east partition on about 250 um of M6 (3.0 kohm, 44 fF) with no legal repeater site, from a port cell sized for 4 fF: 400 to 600 ps of transition at SS against 320 ps, on about 230 nets a row.
      - high
      - The partition drives 50 fF from every output and closes its inputs with 200 ps of slew, and its views carry 200 ps as the input pins' limit (specification, Floorplan).
      - Partition sign-off with 50 fF loads; the top's slew at the partitions' pins.
-     - partition sign-off with 50 fF passes setup and slew (record ``partition_second_outline``); hold at 100 inputs misses by up to 6.3 ps because the 200 ps slew was given for hold too; the top's slew at the pins not yet measured
+     - partition: SIGNOFF PASS with 50 fF loads and the 200 ps slew given for setup only (record ``partition_closure``; the first build had given it for hold too and missed hold at 100 inputs by up to 6.3 ps); the top's slew at the partitions' pins not yet measured after routing
    * - T7
      - A port register balanced to the partitions' registers would see its clock 170 ps or more after a 0 ps input change and fail hold on every ``in_`` bit.
      - medium
@@ -165,7 +165,7 @@ has been run on the design as it stands (see the runs table for figures).
      - medium
      - The partition is sized again for 53% of its final content, 232 x 146 um, and the H, the hops and the die follow (220,840 um2 against 222,000).
      - flow/reports/utilisation.py on the final partition; sign-off ``goals`` (``die_area_um2``).
-     - flow: the final partition reads 52.4% (record ``partition_second_outline``); the die is 220,840 um2 by the floorplan, not yet by a sign-off run of the top
+     - flow: the final partition reads 52.8% in its signed-off build (record ``partition_closure``); the die is 220,840 um2 by the floorplan, not yet by a sign-off run of the top
    * - T9
      - A trunk from a north ``clk`` pin straight down to the H would cross partition 0 for 136 um with no buffer site, so its first buffer would sit in the north strip, which revision B cuts off.
      - medium

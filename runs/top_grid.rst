@@ -276,3 +276,33 @@ Not run
   (``PDN-0179``), and was not kept. M9 is now 64% covered.
 - The check with the partition's new power: it still reads 72.56 mW, from
   its last sign-off run.
+
+On the second floorplan's placement
+-----------------------------------
+
+The partition now repeats its M5 supply pins every 2.7 um (record
+``partition_closure``), and the top was placed on the second floorplan
+with this grid from its floorplan on (flow of ``78f624d``, first repair of
+the placement stage). ``make ir-placed`` on that database, with each
+partition at the 72.28 mW of its signed-off run::
+
+    VDD worst drop 1.58% (11.1 mV), east strip at (598.3, 96.9) um, 364 bump points, limit 2.0%
+    VSS worst drop 1.86% (13.0 mV), east strip at (623.9, 203.8) um, 312 bump points, limit 2.0%
+    PASS ir
+
+============== ======= =======
+region         VDD     VSS
+============== ======= =======
+west strip     0.83%   1.16%
+partition 0    1.38%   1.54%
+partition 1    1.40%   1.53%
+partition 2    1.40%   1.67%
+partition 3    1.42%   1.66%
+channels       0.48%   0.70%
+east strip     1.58%   1.86%
+============== ======= =======
+
+The partitions fell from 2.22 to 2.47% to 1.38 to 1.67%, as the halved
+current per pin predicts. The worst is now the merge's statistics register
+file in the east strip on VSS (1.86%). The sign-off's ``ir`` on a routed top
+has still not run.
