@@ -141,7 +141,7 @@ has been run on the design as it stands (see the runs table for figures).
      - high
      - An H from a trunk down the vertical channel, with fixed buffers in the channels, mirror-image branches and a double-width, double-spacing rule on its nets (specification, Clocks and resets).
      - Clock report by region after the clock stage and after routing; boundary skew from the flat timing report.
-     - open: the H is in the clock stage; run once by hand on the placed top it brings the four pins within 1.7 ps (353.5 to 355.2 ps at SS, estimated), but the top's own tree spreads from 600 to 1,030 ps (record ``top_second_floorplan``); not routed
+     - open: with a clock root per region balanced to the partitions' registers, 11,330 of the top's 11,347 registers lie within 30 ps of the partitions' 682.8 ps on the second floorplan's first placement (SS, estimated, record ``top_clock_regions``), and the four pins within 1.6 ps at 353 ps, above the 200 ps aim; not yet run through the Makefile or routed
    * - T5
      - The first top's grid gave 10.34% of static drop in the west strip, and the second floorplan puts the confined units and the port registers there. Denser M8 over the partitions would take more M6 tracks from the crossings.
      - high
