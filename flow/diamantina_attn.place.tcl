@@ -1,6 +1,64 @@
-# Top placement: the shared stage, then a second repair on the legal placement
+# Top placement: legalised before repair, and a second repair on the legal placement
 
-source flow/place.tcl
+source flow/setup.tcl
+read_db $out/global.odb
+read_sdc constraints/$design.func.sdc
+source $platform/setRC.tcl
+set_layers
+set_dont_use $dont_use
+
+# legal placement first
+# The units' cells that global placement left over the cluster are moved back to their strip's edge, where
+# they lie stacked, so repair would size the crossbar's mux for wires it does not have. After repair on the
+# stacked cells the placement met setup (+5.5 ps), and legalisation left -244.0 ps on the K/V bank reads into
+# the crossbar (record top_placement_rounds).
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement {150 80}
+
+# electrical repair
+estimate_parasitics -placement
+repair_design -verbose {*}$repair_margins
+
+# setup repair, with hold left to the clock tree stage
+repair_timing -setup -verbose -repair_tns 100
+
+# legal placement
+set_placement_padding -global -left 0 -right 0
+# Repair drops buffers on long wires over the partitions, up to 116 um from the nearest row at the top.
+detailed_placement -max_displacement {150 80}
+optimize_mirroring
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+
+# reports
+report_tns
+report_wns
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout}
+report_design_area
+
+# cell counts for the run records, taps and macros aside
+set cells 0
+set flops 0
+set slvt 0
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros "[$inst getName] [$inst getOrient] [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]]"
+    continue
+  }
+  if {[string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match SDFH* [$master getName]]} { incr flops }
+  if {[string match *_SL [$master getName]]} { incr slvt }
+}
+puts "Cells: $cells, of which $flops scan flops and $slvt SLVT ([format %.1f [expr {100.0 * $slvt / $cells}]]%)"
+puts "Macros:\n[join $macros \n]"
+
+write_db $out/place_first.odb
 
 # second repair
 # Repair puts its buffers along the wires, and many of the top's long wires run over the partitions, where
