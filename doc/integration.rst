@@ -126,8 +126,10 @@ tiles must balance their ``clk`` pins to the same insertion delay, or add
 the difference to the abutted path. On the placed top of the second
 floorplan, with estimated wires, the top's registers see ``clk`` 600 to
 1,030 ps after the pin at SS and the partitions' registers about 684 ps
-after it (record ``top_second_floorplan``); the routed figure is not yet
-available. ``apb_clk`` (100 MHz) is asynchronous to it. Both clocks must run
+after it (record ``top_second_floorplan``). With a clock root per region
+balanced to the partitions, the top's registers lie at 660 to 730 ps and
+the partitions' at 682.8 ps, still on estimated wires (record
+``top_clock_regions``); the routed figure is not yet available. ``apb_clk`` (100 MHz) is asynchronous to it. Both clocks must run
 while either reset is asserted. Each reset is synchronised inside the tile, so
 the reset pins may be driven from any clock domain. The minimum reset lengths
 and the effect of resetting one domain alone are in the specification, Clocks
