@@ -84,6 +84,7 @@ top, second floorplan   placement                  -211.6    -10.55     n/a    0
 top, second floorplan   placement, round 2         -423.3    -42.13     n/a    n/r            n/a    n/r
 top, second floorplan   placement, round 3         -139.9    -0.53      n/a    n/r            n/a    n/r
 top, second floorplan   placement, round 4         -244.0    -0.70      n/a    n/r            n/a    159,846 (83%)
+top, second floorplan   placement, round 5, first  -76.3     -0.19      n/a    n/r            n/a    n/r
 partition, closure      placement                  +1.5      0.00       n/a    n/r            n/a    16,385 (50%)
 partition, closure      clock tree                 -25.6     -0.04      +7.0   n/a            n/a    n/r (52%)
 partition, closure      global route, repaired     -37.6     -0.19      -1.9   0              n/a    17,398 (53%)
@@ -180,7 +181,7 @@ Records
   The partition rebuilt with its three sign-off misses fixed at their
   causes, to SIGNOFF PASS.
 ``top_placement_rounds``
-  Four rounds of the top's placement on the signed-off partition's early
+  Five rounds of the top's placement on the signed-off partition's early
   views, each stopped at the cause of its worst path.
 
 ``attn_partition.final.png`` and ``diamantina_attn.final.png`` show the

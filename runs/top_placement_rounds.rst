@@ -1,4 +1,4 @@
-Top placement on the second floorplan: four rounds
+Top placement on the second floorplan: five rounds
 ==================================================
 
 RTL of ``1bd9066`` with the crossbar copies kept. The top was placed by
@@ -63,12 +63,35 @@ crossbar for want of room. The mux is four x1 gates in series, each driving
 The second repair on the legal placement (``flow/diamantina_attn.place.tcl``)
 had started when the run was stopped to make room for the clock stage. The
 stop took ``make`` down with it, and ``make`` deleted the placement database
-that the first repair had written, so the placement stage runs again from
-its global placement.
+that the first repair had written.
+
+Round 5: legal placement before repair
+--------------------------------------
+
+The units' cells that global placement leaves over the cluster are moved
+back to their strip's edge at their own height (``diamantina_attn.units.tcl``,
+663 west and 357 east in this run), so they lie stacked there when repair
+runs, and repair sizes the crossbar's mux for wires it does not have. The
+top's placement script now legalises first (flow of ``1adbbfc``, ``make
+cts-top``). Repair then took about 10 minutes where it had taken about 35,
+and ended at +5.4 ps before legalisation. After legalisation::
+
+    tns max -190.06
+    wns max -76.25
+    Cells: 60624, of which 11524 scan flops and 5779 SLVT (9.5%)
+
+The worst paths are again bank reads into the crossbar (-76.3 ps, from
+-244.0 ps), the forward stage's reset (-48.8 ps) and a crossbar select into
+``kw_data`` (-29.0 ps). The mux is shorter now (65 to 161 ps a gate, from 160
+to 195), and the bank's own clock-to-output (239.8 ps) and the INVx1 that
+its pin drives into four loads (146.8 ps) take 386 ps of the 849 ps. The
+legalisation after repair took about 50 minutes, single-threaded, for the
+10,592 buffers that repair placed, many of them over the partitions. The
+second repair then ended at +0.1 ps before its own legalisation.
 
 Not run
 -------
 
 The clock stage on this placement, its global route and everything after
-it. The second repair's result is not known. Round 4's database is lost;
-its log is the figure's only source.
+it, unless a later record says so. Round 4's database is lost; its log is
+the figure's only source.
