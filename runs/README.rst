@@ -85,6 +85,7 @@ top, second floorplan   placement, round 2         -423.3    -42.13     n/a    n
 top, second floorplan   placement, round 3         -139.9    -0.53      n/a    n/r            n/a    n/r
 top, second floorplan   placement, round 4         -244.0    -0.70      n/a    n/r            n/a    159,846 (83%)
 top, second floorplan   placement, round 5, first  -76.3     -0.19      n/a    n/r            n/a    n/r
+top, second floorplan   placement, round 5         -71.8     -0.50      n/a    n/r            n/a    160,368 (84%)
 partition, closure      placement                  +1.5      0.00       n/a    n/r            n/a    16,385 (50%)
 partition, closure      clock tree                 -25.6     -0.04      +7.0   n/a            n/a    n/r (52%)
 partition, closure      global route, repaired     -37.6     -0.19      -1.9   0              n/a    17,398 (53%)

@@ -87,7 +87,21 @@ to 195), and the bank's own clock-to-output (239.8 ps) and the INVx1 that
 its pin drives into four loads (146.8 ps) take 386 ps of the 849 ps. The
 legalisation after repair took about 50 minutes, single-threaded, for the
 10,592 buffers that repair placed, many of them over the partitions. The
-second repair then ended at +0.1 ps before its own legalisation.
+second repair then ended at +0.1 ps before its own legalisation, which took
+about 45 minutes more, and the stage wrote the placement::
+
+    After the second repair
+    tns max -500.11
+    wns max -71.82
+    Design area 160368 um^2 84% utilization.
+
+The worst paths are now the partitions' reset register
+``u_core_reset.partition_stage_n`` into the partitions (-71.8 ps and three
+more at -53 to -56 ps) and a bank read into the crossbar (-64.4 ps). The
+second repair left the worst slack about where the first had, and TNS rose
+from -0.19 to -0.50 ns, so it pays for its 45 minutes of legalisation only
+in part. The clock stage had just started on this placement when the
+session's runs ended.
 
 Not run
 -------
