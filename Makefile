@@ -195,7 +195,7 @@ build/%/cts.odb: build/%/cts.hash
 # routing
 build/%/grt.hash: build/%/cts.odb flow/setup.tcl flow/grt.tcl flow/report.tcl constraints/%.func.sdc FORCE
 	$(hash)
-build/$(TOP)/grt.hash: flow/$(TOP).grt.tcl
+build/$(TOP)/grt.hash: flow/$(TOP).grt.tcl flow/$(TOP).legalise.tcl
 
 build/%/grt.odb: build/%/grt.hash
 	$(call stage,grt,flow/grt.tcl)

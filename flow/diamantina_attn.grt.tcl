@@ -12,16 +12,82 @@ set_global_routing_layer_adjustment M6-M7 0.10
 # overflowing gcell, this OpenROAD's FastRoute drops the rule from that one net and starts its overflow
 # rounds again from the first; at the top that repeated for 2.5 hours without ending (record top_first_pass;
 # the behaviour is OpenROAD's issue "GRT: improve NDR-nets demotion"). The top's register tree therefore
-# routes at the default rule, which the rules of the kit allow. The partitions' H keeps its rule: it lies
-# in the channels, clear of the overflow. The partition keeps its rules.
+# routes at the default rule, which the rules of the kit allow. The partitions' H was kept at its rule on
+# the assumption that the channels stay clear of the overflow; on the second floorplan they did not, and
+# the router dropped the rule from clknet_h_west after 15 rounds and from clknet_h_centre after 15 more,
+# 80 minutes in all with no end in sight (record top_second_pass). The H routes at the default rule as
+# well. The partition keeps its rules.
 set ndr_nets 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && ![string match clknet_h_* [$net getName]]} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr ndr_nets
   }
 }
 puts "Clock nets routed at the default rule: $ndr_nets"
+
+# signal wires estimated on M6
+# The platform's signal wire figure (32.3 ohm/um) is that of M2 and M3. The top's long nets cross the cluster
+# on M6 and M7 (11.9 and 12.5 ohm/um), the only layers over the partitions, and reach the strips' pins from
+# there. On the clock stage's database, placement parasitics at the platform's figure gave 1,835 slew pins
+# over the repair's limit, 1,474 of them on repeaters 250 um from their driver, and repair buffered them over
+# the partitions, where the legaliser moved the buffers back beside the old ones. At M6's figure 108 pins
+# were over and setup read -9.3 ps in place of -48.5 ps (cts.odb of flow 1adbbfc). The repairs below read
+# M6; the route's own parasitics after it show what that left.
+set_wire_rc -signal -layer M6
+
+# bank clocks ahead of their reads
+# The clock stage hangs each macro's clock pin on a copy of its nearest leaf buffer, fed one level above
+# that leaf. The four K banks all came out at 665 to 671 ps (SS), behind the registers' 664 ps, and their
+# reads through the crossbar's 8:1 mux into kw_data missed setup by up to 84.4 ps, while their own inputs
+# had 231 ps or more of setup slack and 39 to 58 ps of hold (placement parasitics, cts.odb of flow
+# 1adbbfc). A macro whose reads miss setup has its clock buffer fed one level further up the tree, once or
+# twice, while its inputs keep 150 ps of setup slack; an earlier macro clock only adds to its inputs' hold.
+estimate_parasitics -placement
+proc macro_slacks {macro} {
+  set reads 1e30
+  set writes 1e30
+  foreach pin [get_pins -of_objects [get_cells [$macro getName]]] {
+    if {[string match *clk [get_property $pin lib_pin_name]]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack eq ""} continue
+    if {[get_property $pin direction] eq "output"} {
+      set reads [expr {min($reads, $slack)}]
+    } else {
+      set writes [expr {min($writes, $slack)}]
+    }
+  }
+  return [list $reads $writes]
+}
+foreach buffer [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_macro_* [$buffer getName]]} continue
+  set macro ""
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set macro [$iterm getInst] }
+  }
+  if {$macro eq ""} continue
+  for {set level 1} {$level <= 2} {incr level} {
+    lassign [macro_slacks $macro] reads writes
+    if {$reads >= 0 || $writes < 150} break
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set above [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $above
+    estimate_parasitics -placement
+    lassign [macro_slacks $macro] now_reads now_writes
+    puts [format "Macro clock: %s fed from %s, reads %.1f to %.1f ps, writes %.1f to %.1f ps" \
+      [$macro getName] [$above getName] $reads $now_reads $writes $now_writes]
+  }
+}
+
+# legalisation after repair
+# The column between the K banks and partition 2 is 12 um wide, and holds partition 2's crossbar copy. After
+# the slew repair below, 463 cells there (x 80 to 100 um, y 0 to 40 um) found no site within 80 um up or
+# down, with the banks' rows to their west taken, and legalisation failed after 45 minutes (DPL-0036,
+# cts.odb of flow 1adbbfc). The top's legalisation here may move a cell 200 um up or down, and cells over
+# the partitions first go to the nearest row (diamantina_attn.legalise.tcl).
+source flow/diamantina_attn.legalise.tcl
 
 # repair ahead of the route at the top
 # At the top, repair on global-route parasitics routes the dirty nets again after every buffer, each time
@@ -46,19 +112,24 @@ set test_inputs [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $test_inputs
 repair_design -verbose {*}$repair_margins
 set_case_analysis 0 $test_inputs
-detailed_placement -max_displacement {150 80}
+move_to_rows
+detailed_placement -max_displacement {150 200}
 
-# Setup was repaired at the clock stage. What is left (-293 ps on the merge's pair flags, record
-# top_first_pass) needs an RTL or floorplan change, and another setup repair there took 25 minutes for
-# one path, so the top repairs only hold here.
+# Setup was repaired at the clock stage; it is repaired again here for the bank reads that the macro clocks
+# above have moved, bounded in passes since on the first floorplan another setup repair here took 25 minutes
+# for one path (record top_first_pass).
 estimate_parasitics -placement
+repair_timing -setup -verbose -repair_tns 100 -max_passes 200
 repair_timing -hold -verbose -hold_margin 10
-detailed_placement -max_displacement {150 80}
+move_to_rows
+detailed_placement -max_displacement {150 200}
 check_placement -verbose
 
 # route
 # The router's extra rounds for overflow are bounded, and the stage goes on with what overflow is left, which
 # the stage log and the congestion report give and detailed route must clear.
+# The repaired placement is kept, so that a route can be tried from it without the repairs.
+write_db $out/grt_repaired.odb
 pin_access
 global_route -congestion_report_file $out/grt_congestion.rpt -verbose -congestion_iterations 15 -allow_congestion
 estimate_parasitics -global_routing

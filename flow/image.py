@@ -1,5 +1,8 @@
 # Picture of a level for the run records: SRAMs green, partitions blue, the core outline red, and in grey
-# the cell density after placement (STAGE unset) or the signal wiring after routing (STAGE=final)
+# the cell density after placement (STAGE unset) or the signal wiring after routing (STAGE=final).
+# With CONGESTION set to a global router's congestion report, the picture shows the cell density of the
+# stage's database with the overflowing gcells in orange (one overflow) to red (four or more), and is
+# written as DESIGN.STAGE.congestion.png.
 
 import os
 import struct
@@ -11,6 +14,8 @@ from openroad import Design, Tech
 tech = Tech()
 design = Design(tech)
 stage = os.environ.get("STAGE", "place")
+congestion = os.environ.get("CONGESTION")
+cells = stage == "place" or congestion is not None
 design.readDb(os.path.join(os.environ["OUT"], stage + ".odb"))
 block = design.getBlock()
 
@@ -32,13 +37,13 @@ for inst in block.getInsts():
             for x in range(left, min(right, width - 1) + 1):
                 colour[(x, y)] = (120, 200, 90) if master.getName() != "attn_partition" else (70, 110, 170)
         continue
-    if stage != "place":
+    if not cells:
         continue
     area = box.getDX() * box.getDY() / (scale * scale)
     density[min(bottom, height - 1)][min(left, width - 1)] += area
 
 # signal wire length per square micron, white at the 99th percentile of the level's own wiring
-if stage != "place":
+if not cells:
     decoder = odb.dbWireDecoder()
     for net in block.getNets():
         wire = net.getWire()
@@ -62,7 +67,7 @@ if stage != "place":
                             density[y][x] += 0.25
                 previous = point
 
-if stage != "place":
+if not cells:
     wired = sorted(value for line in density for value in line if value > 0)
     if wired:
         brightest = wired[int(0.99 * (len(wired) - 1))]
@@ -76,6 +81,23 @@ for x in range(core.xMin() // scale, core.xMax() // scale + 1):
 for y in range(core.yMin() // scale, core.yMax() // scale + 1):
     colour[(core.xMin() // scale, y)] = (220, 60, 60)
     colour[(core.xMax() // scale, y)] = (220, 60, 60)
+
+# overflow per gcell, from the router's report (its boxes are in microns)
+if congestion is not None:
+    import re
+
+    with open(congestion) as handle:
+        text = handle.read()
+    found = re.findall(r"overflow:(\d+)\n\tbbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)
+    if not found and "violation type" in text:
+        raise SystemExit(f"{congestion}: no overflow entry could be read")
+    overflow = {}
+    for amount, x0, y0, x1, y1 in found:
+        for y in range(int(float(y0)), min(int(float(y1)), height - 1) + 1):
+            for x in range(int(float(x0)), min(int(float(x1)), width - 1) + 1):
+                overflow[(x, y)] = overflow.get((x, y), 0) + int(amount)
+    for point, amount in overflow.items():
+        colour[point] = (255, max(0, 170 - 40 * (amount - 1)), 0)
 
 rows = []
 for y in range(height - 1, -1, -1):
@@ -96,5 +118,6 @@ def chunk(kind, data):
 
 png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", zoom * width, zoom * height, 8, 2, 0, 0, 0))
 png += chunk(b"IDAT", zlib.compress(b"".join(rows), 9)) + chunk(b"IEND", b"")
-with open(os.path.join("runs", os.environ["DESIGN"] + "." + stage + ".png"), "wb") as handle:
+name = os.environ["DESIGN"] + "." + stage + (".congestion" if congestion is not None else "") + ".png"
+with open(os.path.join("runs", name), "wb") as handle:
     handle.write(png)
