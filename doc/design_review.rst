@@ -129,7 +129,7 @@ has been run on the design as it stands (see the runs table for figures).
      - high
      - Channels and the rows around the cluster blocked for standard cells but the forward column and the fixed clock buffers, so each unit lands in its strip.
      - flow/check_floorplan.py (``units``, seen to fail on the first top with 4,479 cells out of their strips) on the placed top; overflow by region after the top's global route.
-     - flow, placement only: every unit cell in its strip after the units are moved back by name and the rows cut over the cluster (record ``top_second_floorplan``); the merge's reset stage was left out and is now added; global route not run
+     - open: every unit cell in its strip after the units are moved back by name and the rows cut over the cluster (record ``top_second_floorplan``); the global route through the Makefile then ends with 22,611 overflow, 99% of it in the 12 um column between the K/V banks and partition 2 and over that partition's west half, where the crossbar's four mux copies meet 6,144 input wires (record ``top_second_pass``)
    * - T3
      - One crossbar register drove ``kw_qaddr``, ``kw_qpart`` and ``tdm_start`` into all four partitions (1.3 ns of slew at ``u_partition_1/kw_qaddr[2]``), because synthesis merged the per-partition copies, and the ``rtl`` check failed on 51 registers.
      - high
@@ -141,7 +141,7 @@ has been run on the design as it stands (see the runs table for figures).
      - high
      - An H from a trunk down the vertical channel, with fixed buffers in the channels, mirror-image branches and a double-width, double-spacing rule on its nets (specification, Clocks and resets).
      - Clock report by region after the clock stage and after routing; boundary skew from the flat timing report.
-     - open: with a clock root per region balanced to the partitions' registers, 11,330 of the top's 11,347 registers lie within 30 ps of the partitions' 682.8 ps on the second floorplan's first placement (SS, estimated, record ``top_clock_regions``), and the four pins within 1.6 ps at 353 ps, above the 200 ps aim; not yet run through the Makefile or routed
+     - open: through the Makefile's clock stage 11,307 of the top's 11,347 registers lie within 30 ps of the partitions' 663.8 ps and the four pins within 1.6 ps at 353 ps, above the 200 ps aim (SS, estimated, record ``top_second_pass``); the global router dropped the H's rule net by net, restarting each time, so the H now routes at the default rule; on the global route's parasitics, through the crossbar column's overflow, the west pins come 72 to 143 ps after the east ones; not routed in detail
    * - T5
      - The first top's grid gave 10.34% of static drop in the west strip, and the second floorplan puts the confined units and the port registers there. Denser M8 over the partitions would take more M6 tracks from the crossings.
      - high

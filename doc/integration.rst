@@ -129,7 +129,11 @@ floorplan, with estimated wires, the top's registers see ``clk`` 600 to
 after it (record ``top_second_floorplan``). With a clock root per region
 balanced to the partitions, the top's registers lie at 660 to 730 ps and
 the partitions' at 682.8 ps, still on estimated wires (record
-``top_clock_regions``); the routed figure is not yet available. ``apb_clk`` (100 MHz) is asynchronous to it. Both clocks must run
+``top_clock_regions``). Through the Makefile's clock stage on the final
+placement the partitions' registers see ``clk`` 663.8 ps after the pin and
+11,307 of the top's 11,347 registers lie within 30 ps of that (SS,
+estimated wires, record ``top_second_pass``); the routed figure is not yet
+available. ``apb_clk`` (100 MHz) is asynchronous to it. Both clocks must run
 while either reset is asserted. Each reset is synchronised inside the tile, so
 the reset pins may be driven from any clock domain. The minimum reset lengths
 and the effect of resetting one domain alone are in the specification, Clocks

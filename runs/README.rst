@@ -86,6 +86,12 @@ top, second floorplan   placement, round 3         -139.9    -0.53      n/a    n
 top, second floorplan   placement, round 4         -244.0    -0.70      n/a    n/r            n/a    159,846 (83%)
 top, second floorplan   placement, round 5, first  -76.3     -0.19      n/a    n/r            n/a    n/r
 top, second floorplan   placement, round 5         -71.8     -0.50      n/a    n/r            n/a    160,368 (84%)
+top, second floorplan   clock tree, before repair  -396.7    -4.61      -64.9  n/a            n/a    n/r
+top, second floorplan   clock tree                 -84.4     -0.42      +6.8   n/a            n/a    162,022 (85%)
+top, second floorplan   global route, M3 figure    stopped   n/a        n/a    n/a            n/a    n/r
+top, second floorplan   global route, H rule       stopped   n/a        n/a    n/r            n/a    n/r
+top, second floorplan   grt, repaired, M6 estimate +1.0      n/r        n/r    n/a            n/a    n/r
+top, second floorplan   global route, its RC       -1232.2   -155.06    -164.3 22,611         n/a    162,060 (85%)
 partition, closure      placement                  +1.5      0.00       n/a    n/r            n/a    16,385 (50%)
 partition, closure      clock tree                 -25.6     -0.04      +7.0   n/a            n/a    n/r (52%)
 partition, closure      global route, repaired     -37.6     -0.19      -1.9   0              n/a    17,398 (53%)
@@ -184,6 +190,9 @@ Records
 ``top_placement_rounds``
   Five rounds of the top's placement on the signed-off partition's early
   views, each stopped at the cause of its worst path.
+``top_second_pass``
+  The top's clock stage and global route on the second floorplan through
+  the Makefile, the overflow in the crossbar's column and its cause.
 
 ``attn_partition.final.png`` and ``diamantina_attn.final.png`` show the
 routed levels (signal wiring in grey, white at the 99th percentile of its own
@@ -192,3 +201,6 @@ density). The pictures
 show the last placement of each level (``make place-partition``, ``make
 place-top``): cell density in grey, SRAMs green, partitions blue and the core
 outline red, at 2 pixels a micron for the partition and 1 for the top.
+``diamantina_attn.grt.congestion.png`` shows the top's global route of record
+``top_second_pass``: cell density in grey and the router's overflowing
+gcells in orange (one) to red (four or more).
