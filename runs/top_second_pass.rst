@@ -146,19 +146,21 @@ one of those connections meets there. Global placement judged the strip
 about 30% full (record ``top_placement_rounds``), which is true of the
 strip's area but not of the column's wiring.
 
-One candidate was probed at global route the same day, on the placement
-database with no repair and no tree, two overflow rounds each, 4 threads,
-the H at the default rule (a scratch script, not in the flow):
+Two candidates were probed at global route the same day
+(``flow/probes/global_route.tcl``: legalised, no repair and no tree, every
+rule taken off, two overflow rounds, 4 threads; the reports stay under
+``build/probes``). On the placement database:
 
 ================================================ ============ ==========
-placement                                        overflow     on M6
+placement (``place.odb`` of flow ``1adbbfc``)    overflow     on M6
 ================================================ ============ ==========
-as placed (control)                              37,369       26,919
-the crossbar's 4,550 cells below the banks' top  213,858      55,707
-moved into a 60 um band above them, legalised
+as placed (control)                              36,407       27,111
+the crossbar's 4,550 cells below the banks' top  215,243      54,388
+moved into a 60 um band above them
+(``PROBE_CROSSBAR_UP=1``)
 ================================================ ============ ==========
 
-Lifting the mux above the banks made it worse by 5.7 times: the bank words
+Lifting the mux above the banks made it worse by 5.9 times: the bank words
 then climb over the banks (vertical overflow over the bank rows) and the
 mux outputs come back down the column to partition 2's pins. So the
 crossbar stays level with the banks. The candidates left are a bank
@@ -167,6 +169,26 @@ own, with the column widened to take the copies, and a crossbar that
 rotates the four words in two 2:1 stages next to the banks instead of four
 full copies at the partitions' pins. Each is to be judged at global route
 before the next detailed route.
+
+The second probe (``flow/probes/v_banks_north.sh``) moved the four V banks
+to the top of the west strip, the K banks staying at the bottom, and ran
+the flow's grid, scan and global placement on it, then the probe on the
+global placement. Its control is the probe on the flow's own global
+placement of the same round. These two ran from scratch copies of the two
+scripts, with the same steps, before the scripts were committed:
+
+================================================ ============ ==========
+global placement                                 overflow     on M6
+================================================ ============ ==========
+flow's floorplan (control)                       76,923       53,832
+V banks at the top of the west strip             60,687       47,264
+================================================ ============ ==========
+
+Unrepaired, both overflow mostly on M6 over the partitions, with the
+crossings not yet buffered, and almost none in the column: the column's
+overflow comes with the repairs and the tree. So this probe tells little
+about the column, and the candidates above must be judged on a repaired
+placement with its tree, as the global-route stage has it.
 
 Not run
 -------

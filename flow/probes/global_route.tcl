@@ -1,0 +1,47 @@
+# Global-route probe of a top database, for judging a floorplan idea before a full run (record
+# top_second_pass). No repair and no clock tree: the database is legalised (cells over the cluster first go
+# onto the nearest row), every non-default rule is taken off, and the router runs two overflow rounds.
+#
+#   DESIGN=diamantina_attn OUT=build/diamantina_attn PARTITION_VIEWS=build/attn_partition/early \
+#   PROBE_DB=<database> PROBE_RPT=<congestion report> PROBE_OUT=<database written> \
+#   [PROBE_CROSSBAR_UP=1] openroad -exit -no_init -threads 4 flow/probes/global_route.tcl
+#
+# PROBE_CROSSBAR_UP=1 first moves the crossbar's cells that lie below the K/V banks' top (all but the
+# kw_data and vw_data registers) into a 60 um band above the banks, keeping their order in y.
+
+source flow/setup.tcl
+read_db $::env(PROBE_DB)
+set block [ord::get_db_block]
+
+if {[info exists ::env(PROBE_CROSSBAR_UP)] && $::env(PROBE_CROSSBAR_UP)} {
+  set bank_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      set bank_top [expr {max($bank_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set margin [ord::microns_to_dbu 2.0]
+  set band [ord::microns_to_dbu 60.0]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [string first u_kv_crossbar/ [$inst getName]] != 0} continue
+    if {[regexp {(kw|vw)_data} [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$y >= $bank_top} continue
+    $inst setLocation $x [expr {$bank_top + $margin + int(double($y) / $bank_top * $band)}]
+    incr moved
+  }
+  puts "Probe: $moved crossbar cells moved above the banks"
+}
+
+source flow/diamantina_attn.legalise.tcl
+move_to_rows
+detailed_placement -max_displacement {150 200}
+set_layers
+set_global_routing_layer_adjustment M6-M7 0.10
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+pin_access
+global_route -congestion_report_file $::env(PROBE_RPT) -verbose -congestion_iterations 2 -allow_congestion
+write_db $::env(PROBE_OUT)
