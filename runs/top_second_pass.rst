@@ -144,7 +144,12 @@ pairs) in 83 of the west strip's 95 um below 175 um, so the copies for the
 west partitions are legalised into the 12 um column beside them, and every
 one of those connections meets there. Global placement judged the strip
 about 30% full (record ``top_placement_rounds``), which is true of the
-strip's area but not of the column's wiring.
+strip's area but not of the column's wiring. Counted on the databases
+(x 81 to 100 um, y below the banks' top at 176 um), the column holds 1,582
+um2 of cells on the global-route stage's repaired placement, 47% of its
+area: 4,990 crossbar cells (692 um2), 2,571 repair buffers (560 um2), and
+1,201 cells of the scheduler, the input queue and the forward stage (235
+um2); the placement database had 1,365 um2 there.
 
 Two candidates were probed at global route the same day
 (``flow/probes/global_route.tcl``: legalised, no repair and no tree, every
