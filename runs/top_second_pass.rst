@@ -151,10 +151,11 @@ area: 4,990 crossbar cells (692 um2), 2,571 repair buffers (560 um2), and
 1,201 cells of the scheduler, the input queue and the forward stage (235
 um2); the placement database had 1,365 um2 there.
 
-Two candidates were probed at global route the same day
-(``flow/probes/global_route.tcl``: legalised, no repair and no tree, every
-rule taken off, two overflow rounds, 4 threads; the reports stay under
-``build/probes``). On the placement database:
+Three changes were probed at global route the same day with
+``flow/probes/global_route.tcl``, which adds no repair and no tree: it
+legalises, takes every routing rule off and runs the router with two
+overflow rounds at 4 threads (the reports stay under ``build/probes``).
+On the placement database:
 
 ================================================ ============ ==========
 placement (``place.odb`` of flow ``1adbbfc``)    overflow     on M6
@@ -165,10 +166,26 @@ moved into a 60 um band above them
 (``PROBE_CROSSBAR_UP=1``)
 ================================================ ============ ==========
 
+On the global-route stage's repaired placement with its tree
+(``grt_repaired.odb``), the same probe:
+
+================================================ ============ ==========
+placement (``grt_repaired.odb`` of flow          overflow     on M6
+``84769ad``)
+================================================ ============ ==========
+as repaired (control)                            55,991       32,714
+the scheduler's, input queue's and forward       142,522      43,139
+stage's 1,203 cells in the column moved above
+the banks (``PROBE_CLEAR_COLUMN=1``)
+================================================ ============ ==========
+
 Lifting the mux above the banks made it worse by 5.9 times: the bank words
 then climb over the banks (vertical overflow over the bank rows) and the
 mux outputs come back down the column to partition 2's pins. So the
-crossbar stays level with the banks. The candidates left are a bank
+crossbar stays level with the banks. Taking the other units' cells out of
+the column made it worse by 2.5 times; their nets reach the same pins, so
+the column's cells appear to sit where their nets pull them. The
+candidates left are a bank
 arrangement whose pin edges face the crossbar across a channel of their
 own, with the column widened to take the copies, and a crossbar that
 rotates the four words in two 2:1 stages next to the banks instead of four

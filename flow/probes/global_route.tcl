@@ -8,30 +8,44 @@
 #
 # PROBE_CROSSBAR_UP=1 first moves the crossbar's cells that lie below the K/V banks' top (all but the
 # kw_data and vw_data registers) into a 60 um band above the banks, keeping their order in y.
+# PROBE_CLEAR_COLUMN=1 instead moves the scheduler's, the input queue's and the forward stage's cells out of
+# the 19 um column east of the banks, below the banks' top, into the same band above the banks.
 
 source flow/setup.tcl
 read_db $::env(PROBE_DB)
 set block [ord::get_db_block]
 
-if {[info exists ::env(PROBE_CROSSBAR_UP)] && $::env(PROBE_CROSSBAR_UP)} {
+set crossbar_up [expr {[info exists ::env(PROBE_CROSSBAR_UP)] && $::env(PROBE_CROSSBAR_UP)}]
+set clear_column [expr {[info exists ::env(PROBE_CLEAR_COLUMN)] && $::env(PROBE_CLEAR_COLUMN)}]
+if {$crossbar_up || $clear_column} {
   set bank_top 0
+  set bank_right 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
       set bank_top [expr {max($bank_top, [[$inst getBBox] yMax])}]
+      set bank_right [expr {max($bank_right, [[$inst getBBox] xMax])}]
     }
   }
   set margin [ord::microns_to_dbu 2.0]
+  set column [ord::microns_to_dbu 19.0]
   set band [ord::microns_to_dbu 60.0]
   set moved 0
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [string first u_kv_crossbar/ [$inst getName]] != 0} continue
-    if {[regexp {(kw|vw)_data} [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set crossbar [expr {[string first u_kv_crossbar/ [$inst getName]] == 0}]
     lassign [$inst getLocation] x y
     if {$y >= $bank_top} continue
+    if {$crossbar_up} {
+      if {!$crossbar} continue
+      if {[regexp {(kw|vw)_data} [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} continue
+    } else {
+      if {$x < $bank_right || $x >= $bank_right + $column} continue
+      if {![regexp {^u_(tile_scheduler|kv_input|kv_forward)/} [$inst getName]]} continue
+    }
     $inst setLocation $x [expr {$bank_top + $margin + int(double($y) / $bank_top * $band)}]
     incr moved
   }
-  puts "Probe: $moved crossbar cells moved above the banks"
+  puts "Probe: $moved cells moved above the banks"
 }
 
 source flow/diamantina_attn.legalise.tcl
