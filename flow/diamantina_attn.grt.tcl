@@ -130,8 +130,91 @@ check_placement -verbose
 # the stage log and the congestion report give and detailed route must clear.
 # The repaired placement is kept, so that a route can be tried from it without the repairs.
 write_db $out/grt_repaired.odb
+
+# M6 over the partitions, as the router counts it
+# OpenROAD's global router halves a layer's capacity in every gcell that lies under a block's obstruction on
+# the layer below, when that layer's default via is nearly as wide as its track pitch (a "transition layer",
+# 0.8 of the pitch; OpenROAD issue "GRT: update congestion estimation in GCells when fat vias are necessary"
+# and pull request "grt: update congestion estimation in transition layers near macros"). M6 is such a layer
+# in this kit, and the partition's abstract obstructs M5 over its whole outline, so every crossing of the
+# cluster was given 3 M6 tracks a gcell of 0.57 um where the banks give 8, and the crossings to the east
+# partitions did not fit over the west ones (record top_bank_rows). The rule guards the tracks beside a wide
+# M5-M6 via; over a partition no such via can stand, since M5 is the partition's own, and the top's signals
+# only cross there on M6 and M7. For the global route alone the four partitions therefore take a copy of
+# the abstract without its M5 obstruction, M5 over each partition is closed to the router by a region
+# adjustment in its place, and the real abstract is put back before anything else reads the layout. On the
+# placement of flow 65d3383 the router's M6 resources rose from 3,927,828 to 5,931,556 (M7 has 6,024,734)
+# and the probe's overflow after two rounds fell from 10,523 to 737 (record top_route_view).
+proc partition_route_view {} {
+  global out corners
+  set views $::env(PARTITION_VIEWS)
+  set file [open $views/attn_partition.lef]
+  set lef [read $file]
+  close $file
+  # the obstruction section closes the macro, and M5 is its last layer
+  if {[regsub {\n    LAYER M5 ;\n     RECT [^\n]*\n(  END\nEND attn_partition\n)} $lef "\n\\1" lef] != 1} {
+    utl::error FLW 120 "The partition's abstract has no single M5 obstruction closing its OBS section."
+  }
+  if {[regsub -all {(MACRO|END) attn_partition\M} $lef {\1 attn_partition_route} lef] != 2} {
+    utl::error FLW 121 "The partition's abstract does not name its macro once at its start and end."
+  }
+  set file [open $out/attn_partition_route.lef w]
+  puts -nonewline $file $lef
+  close $file
+  read_lef $out/attn_partition_route.lef
+  foreach scene $corners {
+    set view [dict get {SS slow TT typ FF fast} $scene]
+    set file [open $views/attn_partition_$view.lib]
+    set lib [read $file]
+    close $file
+    if {[regsub {^library \(attn_partition_(\w+)\)} $lib {library (attn_partition_route_\1)} lib] != 1
+        || [regsub -all {cell \("attn_partition"\)} $lib {cell ("attn_partition_route")} lib] != 1} {
+      utl::error FLW 122 "The partition's $view view does not name its library and its one cell as expected."
+    }
+    set file [open $out/attn_partition_route_$view.lib w]
+    puts -nonewline $file $lib
+    close $file
+    read_liberty {*}[expr {[llength $corners] > 1 ? [list -corner $scene] : {}}] $out/attn_partition_route_$view.lib
+  }
+}
+
+proc swap_partitions {from to} {
+  set master [[ord::get_db] findMaster $to]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $from} continue
+    if {![$inst swapMaster $master]} {
+      utl::error FLW 123 "[$inst getName] could not take the master $to."
+    }
+    set box [$inst getBBox]
+    lappend boxes [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $v}]
+  }
+  if {[llength $boxes] != 4} {
+    utl::error FLW 124 "[llength $boxes] partitions took the master $to, where the top has 4."
+  }
+  return $boxes
+}
+
+partition_route_view
+foreach box [swap_partitions attn_partition attn_partition_route] {
+  set_global_routing_region_adjustment $box -layer M5 -adjustment 1.0
+}
+
+# the north strip
+# The strip above the core holds no cell and leaves the base outline in revision B, so no wire may depend on
+# it. With the banks in rows apart the router took 550 crossings of partition 0 through it, on M2 to M7
+# (record top_bank_rows). Its resources are cut by 95% on every signal layer; the rest serves the ports on
+# the north edge.
+set block [ord::get_db_block]
+set strip [list 0 [ord::dbu_to_microns [[$block getCoreArea] yMax]] \
+  [ord::dbu_to_microns [[$block getDieArea] xMax]] [ord::dbu_to_microns [[$block getDieArea] yMax]]]
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_region_adjustment $strip -layer $layer -adjustment 0.95
+}
+
 pin_access
 global_route -congestion_report_file $out/grt_congestion.rpt -verbose -congestion_iterations 15 -allow_congestion
+swap_partitions attn_partition_route attn_partition
 estimate_parasitics -global_routing
 puts "After repair, on global-route parasitics"
 report_tns

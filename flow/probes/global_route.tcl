@@ -10,6 +10,9 @@
 # kw_data and vw_data registers) into a 60 um band above the banks, keeping their order in y.
 # PROBE_CLEAR_COLUMN=1 instead moves the scheduler's, the input queue's and the forward stage's cells out of
 # the 19 um column east of the banks, below the banks' top, into the same band above the banks.
+# PROBE_ROUTE_VIEW=1 routes with the partitions on their route view and M5 closed over them, as the top's
+# global-route stage does (diamantina_attn.grt.tcl, whose procedures it takes); PROBE_CUT_NORTH=1 also cuts
+# the north strip's resources as that stage does.
 
 source flow/setup.tcl
 read_db $::env(PROBE_DB)
@@ -55,6 +58,20 @@ set_layers
 set_global_routing_layer_adjustment M6-M7 0.10
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+if {[info exists ::env(PROBE_ROUTE_VIEW)] && $::env(PROBE_ROUTE_VIEW)} {
+  set out [file dirname $::env(PROBE_OUT)]
+  eval [exec sed -n {/^proc partition_route_view/,/^partition_route_view$/p} flow/diamantina_attn.grt.tcl]
+  foreach box [swap_partitions attn_partition attn_partition_route] {
+    set_global_routing_region_adjustment $box -layer M5 -adjustment 1.0
+  }
+}
+if {[info exists ::env(PROBE_CUT_NORTH)] && $::env(PROBE_CUT_NORTH)} {
+  set strip [list 0 [ord::dbu_to_microns [[$block getCoreArea] yMax]] \
+    [ord::dbu_to_microns [[$block getDieArea] xMax]] [ord::dbu_to_microns [[$block getDieArea] yMax]]]
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    set_global_routing_region_adjustment $strip -layer $layer -adjustment 0.95
+  }
 }
 pin_access
 global_route -congestion_report_file $::env(PROBE_RPT) -verbose -congestion_iterations 2 -allow_congestion
