@@ -178,25 +178,40 @@ proc partition_route_view {} {
   }
 }
 
-proc swap_partitions {from to} {
-  set master [[ord::get_db] findMaster $to]
+# The partitions keep their own master to go back to: the database holds the early abstract's library as
+# well as the routed one's, under the same macro name (flow/cts.tcl).
+proc route_view_on {} {
+  global route_view_masters
+  set route_master [[[ord::get_db] findLib attn_partition_route] findMaster attn_partition_route]
+  set route_view_masters {}
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $from} continue
-    if {![$inst swapMaster $master]} {
-      utl::error FLW 123 "[$inst getName] could not take the master $to."
+    if {[[$inst getMaster] getName] ne "attn_partition"} continue
+    dict set route_view_masters $inst [$inst getMaster]
+    if {![$inst swapMaster $route_master]} {
+      utl::error FLW 123 "[$inst getName] could not take the partition's route view."
     }
     set box [$inst getBBox]
     lappend boxes [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $v}]
   }
   if {[llength $boxes] != 4} {
-    utl::error FLW 124 "[llength $boxes] partitions took the master $to, where the top has 4."
+    utl::error FLW 124 "[llength $boxes] partitions took the route view, where the top has 4."
   }
   return $boxes
 }
 
+proc route_view_off {} {
+  global route_view_masters
+  dict for {inst master} $route_view_masters {
+    if {![$inst swapMaster $master]} {
+      utl::error FLW 125 "[$inst getName] could not take its own abstract back."
+    }
+    puts "Route view: [$inst getName] back on [[$master getLib] getName]/[$master getName]"
+  }
+}
+
 partition_route_view
-foreach box [swap_partitions attn_partition attn_partition_route] {
+foreach box [route_view_on] {
   set_global_routing_region_adjustment $box -layer M5 -adjustment 1.0
 }
 
@@ -214,7 +229,7 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
 
 pin_access
 global_route -congestion_report_file $out/grt_congestion.rpt -verbose -congestion_iterations 15 -allow_congestion
-swap_partitions attn_partition_route attn_partition
+route_view_off
 estimate_parasitics -global_routing
 puts "After repair, on global-route parasitics"
 report_tns

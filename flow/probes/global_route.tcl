@@ -62,7 +62,7 @@ foreach net [$block getNets] {
 if {[info exists ::env(PROBE_ROUTE_VIEW)] && $::env(PROBE_ROUTE_VIEW)} {
   set out [file dirname $::env(PROBE_OUT)]
   eval [exec sed -n {/^proc partition_route_view/,/^partition_route_view$/p} flow/diamantina_attn.grt.tcl]
-  foreach box [swap_partitions attn_partition attn_partition_route] {
+  foreach box [route_view_on] {
     set_global_routing_region_adjustment $box -layer M5 -adjustment 1.0
   }
 }
