@@ -76,7 +76,7 @@ endef
 
 .PHONY: all ci-function synth-partition floorplan-partition pdn-partition scan-partition global-partition \
         place-partition cts-partition grt-partition route-partition final-partition views-partition \
-        synth-top floorplan-top pdn-top scan-top global-top place-top cts-top grt-top route-top final-top \
+        synth-top floorplan-top pdn-top scan-top global-top place-top cts-top grt-top route-top eco-top final-top \
         signoff check-floorplan check-floorplan-faults check-partition-registers ci ci-flow ci-signoff ci-check FORCE
 
 all: place-partition place-top
@@ -102,6 +102,7 @@ place-top: build/$(TOP)/place.odb runs/$(TOP).place.png
 cts-top: build/$(TOP)/cts.odb
 grt-top: build/$(TOP)/grt.odb
 route-top: build/$(TOP)/route.odb
+eco-top: build/$(TOP)/eco.odb
 final-top: build/$(TOP)/final.gds runs/$(TOP).final.png
 
 # Lane count for a study of the partition's size. Empty keeps the package default. Given on make's command
@@ -216,6 +217,13 @@ build/%/eco.hash: build/%/route.odb flow/setup.tcl flow/eco.tcl constraints/%.fu
 
 build/%/eco.odb: build/%/eco.hash
 	$(call stage,eco,flow/eco.tcl)
+
+# The top's ECO has a script of its own (the partitions' route view for its incremental global route, and
+# only the touched nets routed again). It is written and has not run; the top's final stage still reads
+# its routed database.
+build/$(TOP)/eco.hash: flow/$(TOP).eco.tcl flow/$(TOP).grt.tcl flow/$(TOP).legalise.tcl
+build/$(TOP)/eco.odb: build/%/eco.odb: build/%/eco.hash
+	$(call stage,eco,flow/$*.eco.tcl)
 
 build/%/vt.hash: build/%/eco.odb flow/setup.tcl flow/vt_swap.tcl flow/vt_apply.tcl constraints/%.func.sdc FORCE
 	$(hash)

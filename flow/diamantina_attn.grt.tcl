@@ -161,7 +161,10 @@ proc partition_route_view {} {
   set file [open $out/attn_partition_route.lef w]
   puts -nonewline $file $lef
   close $file
-  read_lef $out/attn_partition_route.lef
+  # A database written after the route keeps the view's library, which a later stage then finds there.
+  if {[[ord::get_db] findLib attn_partition_route] eq "NULL"} {
+    read_lef $out/attn_partition_route.lef
+  }
   foreach scene $corners {
     set view [dict get {SS slow TT typ FF fast} $scene]
     set file [open $views/attn_partition_$view.lib]
@@ -210,22 +213,32 @@ proc route_view_off {} {
   }
 }
 
-partition_route_view
-foreach box [route_view_on] {
-  set_global_routing_region_adjustment $box -layer M5 -adjustment 1.0
-}
-
 # the north strip
 # The strip above the core holds no cell and leaves the base outline in revision B, so no wire may depend on
 # it. With the banks in rows apart the router took 550 crossings of partition 0 through it, on M2 to M7
 # (record top_bank_rows). Its resources are cut by 95% on every signal layer; the rest serves the ports on
 # the north edge.
-set block [ord::get_db_block]
-set strip [list 0 [ord::dbu_to_microns [[$block getCoreArea] yMax]] \
-  [ord::dbu_to_microns [[$block getDieArea] xMax]] [ord::dbu_to_microns [[$block getDieArea] yMax]]]
-foreach layer {M2 M3 M4 M5 M6 M7} {
-  set_global_routing_region_adjustment $strip -layer $layer -adjustment 0.95
+proc north_strip_cut {} {
+  set block [ord::get_db_block]
+  set strip [list 0 [ord::dbu_to_microns [[$block getCoreArea] yMax]] \
+    [ord::dbu_to_microns [[$block getDieArea] xMax]] [ord::dbu_to_microns [[$block getDieArea] yMax]]]
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    set_global_routing_region_adjustment $strip -layer $layer -adjustment 0.95
+  }
 }
+
+# Everything that the router reads before a global route, a probe or the ECO's incremental route: the
+# route view on the partitions, M5 closed over them, and the north strip cut.
+proc route_view_setup {} {
+  partition_route_view
+  foreach box [route_view_on] {
+    set_global_routing_region_adjustment $box -layer M5 -adjustment 1.0
+  }
+  north_strip_cut
+}
+# end of the route view's procedures
+
+route_view_setup
 
 pin_access
 global_route -congestion_report_file $out/grt_congestion.rpt -verbose -congestion_iterations 15 -allow_congestion

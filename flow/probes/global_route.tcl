@@ -12,7 +12,7 @@
 # the 19 um column east of the banks, below the banks' top, into the same band above the banks.
 # PROBE_ROUTE_VIEW=1 routes with the partitions on their route view and M5 closed over them, as the top's
 # global-route stage does (diamantina_attn.grt.tcl, whose procedures it takes); PROBE_CUT_NORTH=1 also cuts
-# the north strip's resources as that stage does.
+# the north strip's resources as that stage does (with PROBE_ROUTE_VIEW=1 only).
 
 source flow/setup.tcl
 read_db $::env(PROBE_DB)
@@ -61,16 +61,13 @@ foreach net [$block getNets] {
 }
 if {[info exists ::env(PROBE_ROUTE_VIEW)] && $::env(PROBE_ROUTE_VIEW)} {
   set out [file dirname $::env(PROBE_OUT)]
-  eval [exec sed -n {/^proc partition_route_view/,/^partition_route_view$/p} flow/diamantina_attn.grt.tcl]
+  eval [exec sed -n {/^proc partition_route_view/,/^# end of the route view's procedures/p} flow/diamantina_attn.grt.tcl]
+  partition_route_view
   foreach box [route_view_on] {
     set_global_routing_region_adjustment $box -layer M5 -adjustment 1.0
   }
-}
-if {[info exists ::env(PROBE_CUT_NORTH)] && $::env(PROBE_CUT_NORTH)} {
-  set strip [list 0 [ord::dbu_to_microns [[$block getCoreArea] yMax]] \
-    [ord::dbu_to_microns [[$block getDieArea] xMax]] [ord::dbu_to_microns [[$block getDieArea] yMax]]]
-  foreach layer {M2 M3 M4 M5 M6 M7} {
-    set_global_routing_region_adjustment $strip -layer $layer -adjustment 0.95
+  if {[info exists ::env(PROBE_CUT_NORTH)] && $::env(PROBE_CUT_NORTH)} {
+    north_strip_cut
   }
 }
 pin_access
