@@ -10,7 +10,8 @@ of the first floorplan that the first routed top showed (record
 ``top_first_gds``), rows T5 to T9 come from reading the second floorplan
 against the budgets and the measured sizes, and rows T10 and T11 from the
 second floorplan's global route (records ``top_second_pass`` and
-``top_bank_rows``). The test or run column
+``top_bank_rows``), and row T12 from the route view of the partitions
+(record ``top_route_view``). The test or run column
 names what exists in the repository, and the status column says whether it
 has been run on the design as it stands (see the runs table for figures).
 
@@ -185,4 +186,10 @@ has been run on the design as it stands (see the runs table for figures).
      - high
      - Stacks over a partition only under the strap pair at the middle of its supply pins, where the drop analysis draws its current (specification, Routing over the partitions).
      - Global-route probe of the placement with each grid; the placed top's drop check (``make ir-placed``), then sign-off ``ir``.
-     - open: the probe went from 21,764 to 10,523 and the placed check reads 1.89% at most against 2%, and the global-route stage on the clock stage's database ended with 1,077 overflow; but the router counts only half of M6 over a partition, and it sent 550 nets, mostly crossings to the east partitions, through the north strip, with setup at -855.9 ps on its parasitics (record ``top_bank_rows``); sign-off ``ir`` not run on it
+     - open: the probe went from 21,764 to 10,523 and the placed check reads 1.89% at most against 2%, and the global-route stage on the clock stage's database ended with 1,077 overflow; but the router counts only half of M6 over a partition, and it sent 550 nets, mostly crossings to the east partitions, through the north strip, with setup at -855.9 ps on its parasitics (record ``top_bank_rows``); sign-off ``ir`` not run on it; the router's half is given back by row T12
+   * - T12
+     - OpenROAD's global router halves M6's capacity in every gcell under a block's M5 obstruction (its transition-layer rule for wide vias), so over the cluster it counted 3 M6 tracks a 0.57 um gcell where the banks give 8; an earlier test that removed the obstruction did nothing, since a frozen master keeps its obstructions. Once that is fixed, the column east of the banks, the only row space beside each bank row, holds the partitions' west pins and the crossbar's per-partition registers at 89 to 111% of its rows' area, and any repair there is legalised up to 142 um away.
+     - high
+     - For the global route only, the partitions take a view of their abstract without the M5 obstruction and M5 is closed over them by a region adjustment; the real abstract comes back before anything else reads the layout (specification, Routing over the partitions). The north strip's resources are cut by 95%. The column's fill is open.
+     - Global-route probe with ``PROBE_ROUTE_VIEW=1``; the global-route stage (``make grt-top``); repairs on the route's parasitics tried in scratch runs.
+     - open: M6 resources 3,927,828 to 5,931,556, the probe from 10,523 to 737 overflow, the stage ends with 167 overflow and setup -194.0 ps, hold -54.2 ps on its parasitics; repair there reaches -34.4 ps before legalisation and -293.5 ps after it (record ``top_route_view``)

@@ -108,6 +108,12 @@ top, bank rows          same, middle stacks only   -855.9    -82.78     -179.7 1
 top, rotator trial      placement                  -56.3     -0.06      n/a    n/r            n/a    160,410 (84%)
 top, rotator trial      grt probe of placement     n/a       n/a        n/a    19,313 gcells  n/a    n/r
 top, rotator trial      clock tree                 -15.1     -0.03      -6.5   n/a            n/a    162,081 (85%)
+top, route view         grt probe of placement     n/a       n/a        n/a    737 gcells     n/a    n/r
+top, route view         same, north strip cut      n/a       n/a        n/a    818 gcells     n/a    n/r
+top, route view         clock tree (Makefile)      -30.6     -0.07      +3.0   n/a            n/a    162,176 (85%)
+top, route view         global route, its RC       -194.0    -6.65      -54.2  167 gcells     n/a    162,202 (85%)
+top, route view         same, repaired, unlegal    -34.4     -0.03      -54.2  n/a            n/a    n/r
+top, route view         same, legalised (locked)   -293.5    -6.04      +1.0   n/a            n/a    162,503 (85%)
 ======================= ========================== ========= ========== ====== ============== ====== ====================
 
 n/r: not recorded, because the log of that run was overwritten by the next.
@@ -203,6 +209,14 @@ Records
 ``top_second_pass``
   The top's clock stage and global route on the second floorplan through
   the Makefile, the overflow in the crossbar's column and its cause.
+``top_bank_rows``
+  The K and V banks in rows apart, the grid's stacks over the partitions
+  at the middle pair only, and a rotating crossbar tried.
+``top_route_view``
+  Why the global router halved M6 over the partitions, the route view that
+  gives it back, the global-route stage through the Makefile, repairs on
+  the route's parasitics tried, and the first detailed route of the second
+  floorplan.
 
 ``attn_partition.final.png`` and ``diamantina_attn.final.png`` show the
 routed levels (signal wiring in grey, white at the 99th percentile of its own
@@ -217,6 +231,9 @@ gcells in orange (one) to red (four or more).
 ``diamantina_attn.grt_bank_rows.congestion.png`` is the same drawing for the
 route with the banks in rows apart and the middle stacks only (record
 ``top_bank_rows``); it does not show the 550 nets that the router sent through
-the north strip. The top's ``diamantina_attn.place.png`` is now the placement
+the north strip. ``diamantina_attn.grt_route_view.congestion.png`` is the
+same drawing for the global-route stage with the partitions' route view and
+the north strip cut (record ``top_route_view``, flow of ``dfaff9d``): 167
+overflow, in the column east of the banks. The top's ``diamantina_attn.place.png`` is now the placement
 of that record (``flow/image.py``, the grid before the stack change, which the
 picture does not draw).

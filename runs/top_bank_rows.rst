@@ -88,7 +88,10 @@ router's resource table read 4,022,948 for M6 against 6,037,437 for M7,
 whose pitch is the same, and with the four partitions taken out as well M6
 read 6,043,296. Taking the partition's M5 obstruction and supply pins out of
 its master changed nothing, so the loss does not come from them as this
-OpenROAD reads them. OpenROAD's global router halves a layer's resources in
+OpenROAD reads them. (Correction, record ``top_route_view``: that test
+removed nothing, since ``odb::dbBox_destroy`` leaves a frozen master's
+obstructions in place; the M5 obstruction is the cause.) OpenROAD's global
+router halves a layer's resources in
 gcells where only a wide via can reach it (its issue "GRT: update congestion
 estimation in GCells when fat vias are necessary"), which fits M6 over a
 block whose obstructions reach M5; its region adjustment takes no negative
