@@ -219,8 +219,8 @@ build/%/eco.odb: build/%/eco.hash
 	$(call stage,eco,flow/eco.tcl)
 
 # The top's ECO has a script of its own (the partitions' route view for its incremental global route, and
-# only the touched nets routed again). It is written and has not run; the top's final stage still reads
-# its routed database.
+# only the touched nets routed again). It has not run on a routed database; the top's final stage still
+# reads the routed database.
 build/$(TOP)/eco.hash: flow/$(TOP).eco.tcl flow/$(TOP).grt.tcl flow/$(TOP).legalise.tcl
 build/$(TOP)/eco.odb: build/%/eco.odb: build/%/eco.hash
 	$(call stage,eco,flow/$*.eco.tcl)

@@ -20,6 +20,12 @@ set_global_routing_layer_adjustment M6-M7 0.10
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 
+# the partitions' route view and the north strip's cut, as at the global route
+# The swap comes before any parasitics are read: a swap after them leaves them marked stale, and the
+# repairs then stop (EST-0104, record top_route_view).
+eval [exec sed -n {/^proc partition_route_view/,/^# end of the route view's procedures/p} flow/diamantina_attn.grt.tcl]
+route_view_setup
+
 # extracted parasitics of the routed nets, the same at both corners (one set of rules in the kit)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -47,10 +53,6 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_state $net]
 }
 
-# the partitions' route view and the north strip's cut, as at the global route
-eval [exec sed -n {/^proc partition_route_view/,/^# end of the route view's procedures/p} flow/diamantina_attn.grt.tcl]
-route_view_setup
-
 # repair, with the router's incremental mode open so that it routes again what the edits touch
 global_route -start_incremental
 
@@ -61,7 +63,9 @@ set test_inputs [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $test_inputs
 repair_design -verbose {*}$repair_margins
 set_case_analysis 0 $test_inputs
-repair_timing -setup -verbose -repair_tns 100 -max_passes 200
+# No buffer removal: taking a buffer out joins two nets' routes in the router's incremental mode, and in a
+# trial of this script (on the global route's database, record top_route_view) that stopped with GRT-0703.
+repair_timing -setup -verbose -repair_tns 100 -max_passes 200 -skip_buffer_removal
 repair_timing -hold -verbose -hold_margin 10
 
 # legalise only what changed: the cells that stayed as they were are locked meanwhile
