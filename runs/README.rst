@@ -114,6 +114,7 @@ top, route view         clock tree (Makefile)      -30.6     -0.07      +3.0   n
 top, route view         global route, its RC       -194.0    -6.65      -54.2  167 gcells     n/a    162,202 (85%)
 top, route view         same, repaired, unlegal    -34.4     -0.03      -54.2  n/a            n/a    n/r
 top, route view         same, legalised (locked)   -293.5    -6.04      +1.0   n/a            n/a    162,503 (85%)
+top, route view         detailed route, stopped    n/r       n/r        n/r    n/a            6      n/r
 ======================= ========================== ========= ========== ====== ============== ====== ====================
 
 n/r: not recorded, because the log of that run was overwritten by the next.

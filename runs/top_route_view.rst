@@ -175,7 +175,7 @@ wide bins of ``grt.odb``::
 while the band between the bank rows, west of x = 80 um, holds 0 to 11% at
 y 100 to 140 um. Beside each bank row the column east of the banks is the
 only row space of the west strip, and it is also where the partitions' west
-pins are (y 58 to 98 and 216 to 256 um) and where the floorplan holds the
+pins are (y 58 to 98 and 216 to 256 um) and where the plan puts the
 crossbar's per-partition registers (review row T3). A repair that adds
 buffers there has no room for them, and any repair at the top, before or
 after the detailed route, meets the same legaliser. That column's fill is
@@ -195,7 +195,11 @@ What fills the column: the cells of ``grt.odb`` whose origin lies at x 81 to
 The largest share is the repeaters of the crossings and long nets: the
 repairs put them along the wires, and those over the cluster are moved to
 the nearest row, which for a crossing that leaves the west strip at the
-partitions' pin heights is this column.
+partitions' pin heights is this column. The same bins on the databases
+before the clock stage show where it fills: after global placement the
+column beside the banks holds 3 to 81% (x 88 to 96 um) and 5 to 50% (x 80 to
+88 um), except 111% at y 80 to 100 um, and after the placement stage, whose
+repairs add the repeaters, 59 to 110% at x 80 to 88 um.
 
 Detailed route
 --------------
@@ -209,10 +213,12 @@ round::
 
     0: 27,978   1: 7,613   2: 5,747   3: 807   4: 370   5: 254   6: 171
     7: 139   8: 74   9: 70   10: 60   ...   15: 43   16: 20   ...
-    21 to 31: 16 to 12
+    21 to 31: 16 to 12   32 to 34: 9   35 to 42: 6
 
-Round 0 took 32 minutes, round 1 about 30, and the rounds after 16 take 1 to
-5 minutes each on 12 to 16 violations. The 12 left at round 30
+Round 0 took 32 minutes, round 1 about 30, and rounds 16 to 42 took 1 to 7
+minutes each; round 43 had run 25 minutes when the session ended, and the
+stage was stopped there with its database not written. The route figures
+here come from the stage's log. The 12 left at round 30
 (``route_drc.rpt-30.rpt``) are 8 metal spacings and 4 shorts, every one
 between a signal and VDD or VSS, at x 80.7 to 86.4 um: against the banks'
 east edges (81.04 um) and the supply straps beside them, at the K banks' top
@@ -222,10 +228,22 @@ column.
 Not run, and what comes next
 ----------------------------
 
-Not run: the top's fill, extraction, GDS and sign-off on this floorplan,
-the top's ECO stage (``flow/diamantina_attn.eco.tcl`` and ``make eco-top``,
-written in this round: repair on extracted parasitics, the route view for
-the router's incremental mode, only the touched nets routed again), and
+The top's ECO script (``flow/diamantina_attn.eco.tcl``, ``make eco-top``) was
+tried once, in a scratch copy, on the global-route stage's ``grt.odb`` in
+place of a routed database: placement parasitics in place of the extraction
+(which finds no wires there), stopped before its detailed route. Two faults
+showed and are fixed in the script: the route view went on after
+parasitics had been read, and the repair stopped with ``EST-0104`` (the swap
+now comes first); and the setup repair's buffer removal joined two nets'
+routes in the router's incremental mode and stopped with ``GRT-0703`` (the
+ECO now keeps every buffer). With both fixed it ran through its slew repair
+(1,809 buffers on 1,799 nets on those parasitics), setup repair and hold
+repair (6 hold buffers) into the legalisation of the new cells, which had
+not ended after 24 minutes, when it was stopped.
+
+Not run: the end of that detailed route, and the top's fill, extraction,
+GDS and sign-off on this floorplan,
+the top's ECO stage on a routed database, and
 revision B on a routed top of this floorplan.
 
 ``flow/probes/grt_repair.tcl`` holds trials 3 and 4 above as they ran (with
@@ -235,12 +253,13 @@ TNS -2.21 ns again.
 
 The next round, to be judged at placement and global route:
 
-- Room in the column east of the banks. The crossbar's per-partition
+- Room in the column east of the banks, at the placement stage, where its
+  repairs fill it. The crossbar's per-partition
   registers and the crossings' repeaters belong in the band between the
   bank rows (0 to 11% full at y 100 to 140 um, x below 80 um), with each
   crossing jogging to its pin height in the vertical channel or the column;
-  the floorplan now holds those registers level with the partitions' pins
-  (review row T3), which puts them beside the banks.
+  the plan puts those registers level with the partitions' pins (review row
+  T3), and the placer pulls them there, beside the banks.
 - Repair on the route's parasitics (trial 2 above reached -34.4 ps) once
   its cells have room, with threshold swaps kept out of the cells to be
   legalised.
