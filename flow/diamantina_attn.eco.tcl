@@ -54,7 +54,10 @@ foreach net [$block getNets] {
 }
 
 # repair, with the router's incremental mode open so that it routes again what the edits touch
-global_route -start_incremental
+# Its rounds for overflow are bounded as in the global-route stages (diamantina_attn.grt_repair.tcl): with
+# the default of 50 a fresh session's incremental reroute ran over 45 minutes there (record top_column_room).
+set route_bounds {-congestion_iterations 15 -allow_congestion}
+global_route -start_incremental {*}$route_bounds
 
 # The cells' own slew limit for the whole level, as the global-route stage sets it (diamantina_attn.grt.tcl).
 set_max_transition 320 [current_design]
@@ -113,9 +116,12 @@ foreach net $touched {
 }
 puts "ECO: $added cells added, [llength $touched] nets changed, wires of $stripped nets taken off"
 
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+global_route -end_incremental {*}$route_bounds -congestion_report_file $out/eco_congestion.rpt
 route_view_off
 global_connect
+# saved before the detailed route, which is where an ECO's route can stop (a pin without access, or a broken
+# connection on nets that were not touched, as the partition's first ECO did: record partition_signoff)
+write_db $out/eco_placed.odb
 detailed_route -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log -drc_report_iter_step 10 -verbose 1
 reroute_violations $out/eco_drc.rpt -output_maze $out/eco_maze.log -verbose 1
 if {[check_antennas]} {
