@@ -96,9 +96,10 @@ set stats_y [expr {$core_bottom + floor(($partial_y - $channel - $stats_height -
 place_macro -macro_name [$partial getName] -location [list [expr {$core_right - $partial_width}] $partial_y] -orientation R0
 place_macro -macro_name [$stats getName] -location [list [expr {$core_right - $stats_width}] $stats_y] -orientation R0
 
-# rows only in the strips, the forward column and under the clock H
+# rows only in the strips, the forward column, under the clock H and at one more repeater station
 # The channels hold no standard cell but the forward stage in a column down the middle of the vertical
-# channel and the clock H's buffers, so the rows elsewhere over the cluster are cut. Placement blockages
+# channel, the clock H's buffers and the crossings' repeaters at two stations in the horizontal channel, so
+# the rows elsewhere over the cluster are cut. Placement blockages
 # did not serve: the taps left under them failed the legaliser's row check (DPL-0033).
 set west_box [[$block findInst u_partition_0] getBBox]
 set east_box [[$block findInst u_partition_1] getBBox]
@@ -106,11 +107,21 @@ set south_box [[$block findInst u_partition_2] getBBox]
 set column [ord::microns_to_dbu 3.0]
 set middle [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
 set centre [expr {([$west_box xMin] - [ord::microns_to_dbu 4.0] + $middle) / 2}]
-# The piece under the H's centre is 22 um wide: the grid follows the rows, and a narrower island missed
-# the M9 straps of one net (20 um apart) and was left unconnected.
-set piece [ord::microns_to_dbu 11.0]
+# The horizontal channel has two repeater stations, one under the H's centre and one level with the east
+# partitions' middle, so that no crossing along the channel spans more than about 125 um unbuffered. With
+# only the H's piece (22 um), the route's repair found it full of the placement stage's repeaters, and the
+# legaliser took its new ones back to the west strip's edge and the forward column, from where they drove
+# 240 to 250 um at up to 956 ps of slew (record top_column_room, run D). With stations of 44 and 22 um the
+# placement stage filled them too (1,161 and 518 cells), and legalising the route's repair cost 127 ps;
+# at 66 and 44 um the route repaired to -12.0 ps with 84 slew pins (record top_detail_route). The grid
+# follows the rows, and an island narrower than 22 um missed the M9 straps of one net (20 um apart) and was
+# left unconnected.
+set piece [ord::microns_to_dbu 33.0]
+set east_piece [ord::microns_to_dbu 22.0]
+set east_centre [expr {([$east_box xMin] + [$east_box xMax]) / 2}]
 set keep [list [list [expr {$middle - $column}] [expr {$middle + $column}] [$core yMin] [$core yMax]] \
-               [list [expr {$centre - $piece}] [expr {$centre + $piece}] [$south_box yMax] [$west_box yMin]]]
+               [list [expr {$centre - $piece}] [expr {$centre + $piece}] [$south_box yMax] [$west_box yMin]] \
+               [list [expr {$east_centre - $east_piece}] [expr {$east_centre + $east_piece}] [$south_box yMax] [$west_box yMin]]]
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -83,6 +83,10 @@ foreach entry $fed {
 }
 global_route -end_incremental {*}$route_bounds
 if {[llength $fed]} {
+  # The clock nets changed outside any repair stay marked stale through a global-route estimate alone, and
+  # the next repair then stopped with EST-0104; a placement estimate first clears them (a probe on the
+  # first repeater-station run of record top_detail_route, where three banks were fed).
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   foreach entry $fed {
     lassign $entry buffer macro above setup hold

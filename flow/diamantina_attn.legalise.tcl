@@ -1,6 +1,7 @@
 # Top: cells that repair left where no row is, moved to the nearest row before legalisation
 #
-# Over the partition cluster the top has rows only in the forward column and under the clock H's centre.
+# Over the partition cluster the top has rows only in the forward column and at the horizontal channel's
+# two repeater stations, one of them under the clock H's centre.
 # Repair puts its buffers along the nets' wires, many of them over the partitions, and the legaliser then
 # searches outwards from each such cell for a free site: after the placement stage's repair that search took
 # about 50 minutes for 10,592 buffers, single-threaded (record top_placement_rounds), and about 45 minutes
