@@ -120,18 +120,49 @@ proc partition_pin {iterm} {
   return ""
 }
 
-set crossbar 0
+# A partition's west pins span about 40 um of its edge, and every partition has them at the same height in
+# its row, so the column east of the banks, level with a row's pins, held the registers for the west
+# partition's pins and the first repeaters of the crossings to the east partition's: in run D it was full
+# there after placement, and the detailed route's violations all stood there (record top_detail_route). The
+# registers for an east partition's pins therefore stand spread over the full height of its row, in bit
+# order, and cross the west partition at those heights; the registers for a west partition's pins stay
+# level with them. Each kind takes four places across the column, 4 and 8 um either side of the forward
+# column, in turn. The scheduler's registers that drive partition pins are held the same way. Spread across
+# the column's width alone, the band stayed at 100% of its rows' area after placement; with the east
+# partitions' registers spread over their rows it read 67% and 48% (record top_detail_route, runs 3 and 5).
+set registers {}
 foreach inst [$block getInsts] {
-  if {![string match {u_kv_crossbar/*} [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![regexp {^u_(kv_crossbar|tile_scheduler)/} [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
   set pin [partition_pin [$inst findITerm QN]]
   if {$pin eq ""} continue
   set box [$pin getBBox]
-  set width [[$inst getMaster] getWidth]
-  $inst setLocation [expr {[lindex $columns 0] - $width / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $inst setPlacementStatus FIRM
-  lappend anchors $inst
-  incr crossbar
+  lappend registers [list $inst [expr {([$box yMin] + [$box yMax]) / 2}] [[$pin getInst] getName]]
 }
+set offsets [lmap um {-8.0 4.0 -4.0 8.0} { ord::microns_to_dbu $um }]
+set crossbar 0
+set spread 0
+foreach partition {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
+  set row [[$block findInst $partition] getBBox]
+  set mine [lsort -integer -index 1 [lsearch -all -inline -index 2 $registers $partition]]
+  set count [llength $mine]
+  set step [expr {$count ? ([$row yMax] - [$row yMin]) / double($count) : 0}]
+  set k 0
+  foreach entry $mine {
+    lassign $entry inst y
+    if {$partition in {u_partition_1 u_partition_3}} {
+      set y [expr {int([$row yMin] + ($k + 0.5) * $step)}]
+      incr spread
+    }
+    set width [[$inst getMaster] getWidth]
+    set x [expr {[lindex $columns 0] + [lindex $offsets [expr {$k % 4}]] - $width / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend anchors $inst
+    incr crossbar
+    incr k
+  }
+}
+puts "Crossbar and scheduler: $spread registers for the east partitions spread over their rows"
 puts "Crossbar: $crossbar registers held beside the banks"
 
 # The forward path's reset stage (u_forward_reset) drives its 22 registers in all three columns, from
