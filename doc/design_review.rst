@@ -11,8 +11,9 @@ of the first floorplan that the first routed top showed (record
 against the budgets and the measured sizes, and rows T10 and T11 from the
 second floorplan's global route (records ``top_second_pass`` and
 ``top_bank_rows``), row T12 from the route view of the partitions
-(record ``top_route_view``), and row T13 from the column east of the banks
-(record ``top_column_room``). The test or run column
+(record ``top_route_view``), row T13 from the column east of the banks
+(record ``top_column_room``), and rows T14 and T15 from run D's detailed
+route and its slew pins (record ``top_detail_route``). The test or run column
 names what exists in the repository, and the status column says whether it
 has been run on the design as it stands (see the runs table for figures).
 
@@ -200,3 +201,15 @@ has been run on the design as it stands (see the runs table for figures).
      - Cells over a bank row are legalised on the band's side of it; the placement and clock stages estimate signal wires on M6 and move cells onto rows before every legalisation; the west strip is 105 um wide and the east strip 45 um, so the column is 26 um (specification, Floorplan); a stage repairs on the route's own parasitics with unchanged cells locked, and feeds a bank's clock up a level where its inputs miss hold; the forward path's reset stage is held in the middle column.
      - The Makefile's runs of record ``top_column_room`` from the floorplan to the repair stage (``make grt-top``), and the column's fill by bins from their databases.
      - open: see record ``top_column_room`` for the figures of each run; detailed route, sign-off and the ECO not run on this floorplan
+   * - T14
+     - The horizontal channel's only rows were the clock H's 22 um piece, which the placement stage filled with 599 of its repeaters. The route's repair then had no row along the channel, and the legaliser put its repeaters for crossings along it at the west strip's edge and in the forward column, 240 to 250 um from their loads: 485 slew pins up to 955.8 ps in run D.
+     - high
+     - Two repeater stations in the horizontal channel, one under the H's centre (66 um) and one level with the east partitions' middle (44 um), so that no crossing along the channel spans more than about 125 um (specification, Units in the strips).
+     - The global route and its repair stage, slew pins on the route's parasitics; then sign-off ``electrical``.
+     - open: 84 slew pins (worst 656.9 ps), -12.0 ps and no overflow after the repair stage in a 7-thread run, against run D's 485, -38.8 ps and 72 (record ``top_detail_route``, run 2); stations of 44 and 22 um were filled by the placement stage and lost 127 ps in the repair's legalisation (run 1); with row T15's fix as well, 112 slew pins (worst 658.3 ps) and -5.9 ps (run 5); not yet built by the Makefile nor routed in detail
+   * - T15
+     - Every partition has its 423 west signal pins in 40 um of its edge, at the same height in each row, and the crossbar's and the scheduler's registers for them stand in the column east of the banks level with the pins. That band of the column then holds both the west partition's drivers and the first repeaters of every crossing to the east partition, 846 signals in 40 um: 98% of its rows' area after placement, 97% and 92% in two windows after the route's repair, and run D's detailed route left all but two of its 898 violations there after its eleventh round, each round then busy on about two of its eight threads.
+     - high
+     - The registers for an east partition's pins stand spread over the height of its row, so that its crossings leave the column at other heights than the west partition's pins (``flow/diamantina_attn.forward.tcl``); spreading the registers across the column's width alone changed nothing (runs 3 and 4).
+     - Cell area against row area in the column level with the pins, after placement and after the route's repair; the detailed route's violations by place.
+     - open: in run 5 (the stage scripts outside the Makefile, 8 threads) the band reads 67% and 48% after placement and 76% and 55% after the repair stage, against 98% and 99% in run D, with -5.9 ps, hold +9.4 ps and no overflow after the repair stage; spread across the column's width alone it stayed at 100% (run 3); not yet built by the Makefile nor routed in detail (record ``top_detail_route``)

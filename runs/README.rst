@@ -133,6 +133,24 @@ top, column room D      clock tree                 +1.3      0.00       +7.3   n
 top, column room D      global route, its RC       -94.7     -4.57      -39.6  72 gcells      n/a    160,832 (84%)
 top, column room D      route repaired, unlegal    -15.3     -0.02      +10.0  n/a            n/a    n/r
 top, column room D      same, legalised            -38.8     -0.18      +9.4   n/r            n/a    161,217 (84%)
+top, column room D      detailed route, stopped    n/r       n/r        n/r    n/a            898    n/r
+top, stations 1         placement                  +2.8      0.00       n/a    0.195 / n/r    n/a    159,673 (83%)
+top, stations 1         clock tree                 +1.6      0.00       +5.9   n/a            n/a    160,791 (84%)
+top, stations 1         global route, its RC       -148.1    -4.86      -32.5  0 gcells       n/a    160,805 (84%)
+top, stations 1         route repaired, unlegal    -26.1     -0.07      +10.0  n/a            n/a    n/r
+top, stations 1         same, legalised            -152.7    -0.77      +9.7   n/r            n/a    161,080 (84%)
+top, stations 2         placement                  +5.2      0.00       n/a    0.195 / n/r    n/a    159,664 (83%)
+top, stations 2         clock tree                 +3.6      0.00       +5.8   n/a            n/a    160,802 (84%)
+top, stations 2         global route, its RC       -312.0    -26.01     -34.2  0 gcells       n/a    160,805 (84%)
+top, stations 2         route repaired, unlegal    -19.9     -0.06      +10.0  n/a            n/a    n/r
+top, stations 2         same, legalised            -12.0     -0.02      +9.9   n/r            n/a    160,995 (84%)
+top, registers 3        placement                  +2.3      0.00       n/a    n/r            n/a    n/r
+top, registers 4        placement                  +1.9      0.00       n/a    0.195 / n/r    n/a    159,641 (83%)
+top, registers 5        placement                  +1.0      0.00       n/a    0.202 / n/r    n/a    159,652 (83%)
+top, registers 5        clock tree                 +3.8      0.00       +2.9   n/a            n/a    160,827 (84%)
+top, registers 5        global route, its RC       -60.4     -3.05      -29.2  0 gcells       n/a    n/r
+top, registers 5        route repaired, unlegal    +0.0      0.00       +10.0  n/a            n/a    n/r
+top, registers 5        same, legalised            -5.9      -0.01      +9.4   n/r            n/a    161,042 (84%)
 ======================= ========================== ========= ========== ====== ============== ====== ====================
 
 n/r: not recorded, because the log of that run was overwritten by the next.
