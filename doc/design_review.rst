@@ -206,10 +206,10 @@ has been run on the design as it stands (see the runs table for figures).
      - high
      - Two repeater stations in the horizontal channel, one under the H's centre (66 um) and one level with the east partitions' middle (44 um), so that no crossing along the channel spans more than about 125 um (specification, Units in the strips).
      - The global route and its repair stage, slew pins on the route's parasitics; then sign-off ``electrical``.
-     - open: 84 slew pins (worst 656.9 ps), -12.0 ps and no overflow after the repair stage in a 7-thread run, against run D's 485, -38.8 ps and 72 (record ``top_detail_route``, run 2); stations of 44 and 22 um were filled by the placement stage and lost 127 ps in the repair's legalisation (run 1); with row T15's fix as well, 112 slew pins (worst 658.3 ps) and -5.9 ps (run 5); not yet built by the Makefile nor routed in detail
+     - open: 84 slew pins (worst 656.9 ps), -12.0 ps and no overflow after the repair stage in a 7-thread run, against run D's 485, -38.8 ps and 72 (record ``top_detail_route``, run 2); stations of 44 and 22 um were filled by the placement stage and lost 127 ps in the repair's legalisation (run 1); with row T15's fix as well, 112 slew pins (worst 658.3 ps) and -5.9 ps (run 5, and the Makefile's run E); not routed in detail
    * - T15
      - Every partition has its 423 west signal pins in 40 um of its edge, at the same height in each row, and the crossbar's and the scheduler's registers for them stand in the column east of the banks level with the pins. That band of the column then holds both the west partition's drivers and the first repeaters of every crossing to the east partition, 846 signals in 40 um: 98% of its rows' area after placement, 97% and 92% in two windows after the route's repair, and run D's detailed route left all but two of its 898 violations there after its eleventh round, each round then busy on about two of its eight threads.
      - high
      - The registers for an east partition's pins stand spread over the height of its row, so that its crossings leave the column at other heights than the west partition's pins (``flow/diamantina_attn.forward.tcl``); spreading the registers across the column's width alone changed nothing (runs 3 and 4).
      - Cell area against row area in the column level with the pins, after placement and after the route's repair; the detailed route's violations by place.
-     - open: in run 5 (the stage scripts outside the Makefile, 8 threads) the band reads 67% and 48% after placement and 76% and 55% after the repair stage, against 98% and 99% in run D, with -5.9 ps, hold +9.4 ps and no overflow after the repair stage; spread across the column's width alone it stayed at 100% (run 3); not yet built by the Makefile nor routed in detail (record ``top_detail_route``)
+     - open: in run 5 (8 threads) the band reads 67% and 48% after placement and 76% and 55% after the repair stage, against 98% and 99% in run D, with -5.9 ps, hold +9.4 ps and no overflow after the repair stage; spread across the column's width alone it stayed at 100% (run 3); the Makefile's run E repeated run 5 to the last digit; not routed in detail (record ``top_detail_route``)

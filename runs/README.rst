@@ -151,6 +151,10 @@ top, registers 5        clock tree                 +3.8      0.00       +2.9   n
 top, registers 5        global route, its RC       -60.4     -3.05      -29.2  0 gcells       n/a    n/r
 top, registers 5        route repaired, unlegal    +0.0      0.00       +10.0  n/a            n/a    n/r
 top, registers 5        same, legalised            -5.9      -0.01      +9.4   n/r            n/a    161,042 (84%)
+top, registers E, make  placement                  +1.0      0.00       n/a    0.202 / n/r    n/a    159,652 (83%)
+top, registers E, make  clock tree                 +3.8      0.00       +2.9   n/a            n/a    160,827 (84%)
+top, registers E, make  global route, its RC       -60.4     -3.05      -29.2  0 gcells       n/a    n/r
+top, registers E, make  same, legalised            -5.9      -0.01      +9.4   0 gcells       n/a    161,042 (84%)
 ======================= ========================== ========= ========== ====== ============== ====== ====================
 
 n/r: not recorded, because the log of that run was overwritten by the next.

@@ -213,6 +213,15 @@ alone, is ``runs/diamantina_attn.place.png``). At one pixel a micron the
 column's bands do not stand out in either picture; the windows above
 measure them.
 
+Run E is the Makefile's own build of the same flow (``make grt-top`` from
+the floorplan, 8 threads, flow of ``fcab071``): its stage times were 7 s,
+121 s, 7 s, 399 s, 275 s, 637 s, 553 s and 614 s from the floorplan to the
+repair stage, and every figure of run 5 in the table above came out the
+same to the last digit (placement +0.98 ps, 8,551 hold buffers, the route's
+1,588,112 um, -5.92 ps, TNS -12.39 ps and hold +9.37 ps after the repair
+stage, 112 slew pins). Its ``grt.odb`` is the one the next detailed route
+reads.
+
 The route's wire length is 1,588,112 um against 1,622,755 in run D and
 1,641,623 in run 2, and the stage took half their time. The repair stage
 fed the clocks of V banks 5 and 6 up a level, legalised 1,410 new or
@@ -244,16 +253,13 @@ Not run, and what comes next
 
 Not run: the detailed route of any layout with stations or spread
 registers, fill, extraction, GDS, the top's ECO stage, sign-off and
-revision B. The flow on ``main`` that built run D is the one that the README's
-figures name; the stations, the bank clock fix and the register spread are
-on a branch until a Makefile run of them reaches the detailed route.
+revision B. The stations, the bank clock fix and the register spread are on
+``main`` from ``fcab071``; run D's figures are of the flow of ``6810529``.
 
 Next, in this order:
 
-- ``make grt-top`` from the floorplan with the flow now on ``main`` (8
-  threads), and on its databases the column's fill level with the pins and
-  the slew pins after the repair stage, as read here.
-- ``make route-top`` to the router's convergence, watching where each
+- ``make route-top`` on run E's ``grt.odb`` to the router's convergence,
+  watching where each
   round's violations stand and how many threads it keeps busy.
 - The slew pins left in run 2 are crossings from the forward column to the
   merge's registers in the east strip (up to 656.9 ps); the east station
