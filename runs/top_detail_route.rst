@@ -248,6 +248,27 @@ the partitions' mean of 663.6 ps (2,375 of 2,624 within 30 ps; in run 2
 all of them were); the partitions' clock pins are at 352.5 to 353.6 ps, as
 before.
 
+A first look at run E's detailed route
+--------------------------------------
+
+A scratch session ran the detailed router on run E's ``grt.odb`` (14
+threads, bounded at one round, the repository's ``flow/route.tcl``
+settings otherwise) for 20 minutes and was stopped in its first round for
+the session's end. Its progress lines against run D's first round at the
+same points:
+
+=========== ============ ============
+first round run D        run E
+=========== ============ ============
+10%         6,387        3,031
+40%         17,596       9,695
+70%         26,471       14,229
+=========== ============ ============
+
+No round ended, so no report places these violations, and the thread
+counts differ (8 and 14); the figures say only that the first round met
+about half as many.
+
 Not run, and what comes next
 ----------------------------
 
