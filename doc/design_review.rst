@@ -13,7 +13,8 @@ second floorplan's global route (records ``top_second_pass`` and
 ``top_bank_rows``), row T12 from the route view of the partitions
 (record ``top_route_view``), row T13 from the column east of the banks
 (record ``top_column_room``), and rows T14 and T15 from run D's detailed
-route and its slew pins (record ``top_detail_route``). The test or run column
+route and its slew pins (record ``top_detail_route``). Row C1 is a fault of
+the status snapshot's crossing under a core reset alone. The test or run column
 names what exists in the repository, and the status column says whether it
 has been run on the design as it stands (see the runs table for figures).
 
@@ -123,6 +124,12 @@ has been run on the design as it stands (see the runs table for figures).
      - Sign-off counts each hardened partition with its own run's power, which includes its cells and 1.2 mW for each of its 7 SRAMs.
      - The top's first IR run: its reported total against the sum of the levels.
      - the top's first whole sign-off run counts each partition with the 72.56 mW of its own run (391.0 mW in all, record ``top_first_gds``); its drop of 10.34% fails the 2% limit, so open
+   * - C1
+     - A core reset between a snapshot request toggle and the APB copy edge that answers it cleared the request and left the APB end of the handshake as it was, so the core published again in its first cycle after release, less than a ``clk`` period before the copy edge, and the 130 copy flops could take a mix of two snapshots.
+     - high
+     - The APB reset clears both ends of the handshake and a core reset neither. The core publishes only out of both resets and with no request open (specification, Clocks and resets).
+     - ``tests/top/apb_snapshot_tb.sv`` in ``tests/top/run.sh``, with a mutant of the old handshake that must fail.
+     - run: 43,856 checks pass; the mutant fails 2,856
    * - T1
      - Every partition output sat on its east edge, so an east partition's ``k_req``, ``k_addr``, ``v_req``, ``v_addr``, ``cmd_ready``, ``kv_active`` and ``q_idle`` crossed both partitions of its row back to the west strip, inside the 3-cycle K/V read loop.
      - high

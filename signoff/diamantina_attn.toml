@@ -79,13 +79,13 @@ reason = "control bit, clear toggle and the snapshot's request and acknowledge t
 [[crossing]]
 scheme = "reset"
 from = ["u_apb_core_reset.stage_n", "u_apb_reset.logic_stage_n"]
-reason = "each domain's synchronised reset also clears the other domain's end of the handshake through that domain's own reset synchroniser"
+reason = "each domain's logic reset reaches the other through a two-flop synchroniser: the core reset only as STATUS.CORE_RESET, and the APB reset as apb_running, which masks CLEAR and clears the snapshot request, so the APB reset clears both ends of the snapshot handshake and a core reset neither"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.snapshot"]
 to = ["u_apb_regs.busy_copy", "u_apb_regs.header_error_copy", "u_apb_regs.header_errors_copy", "u_apb_regs.interval_copy", "u_apb_regs.kv_beats_copy", "u_apb_regs.segments_copy"]
-reason = "the snapshot is held while a request is open, and the copies load when the synchronised request toggles"
+reason = "the snapshot loads only with a request toggle, which the core makes out of both resets (rst_n and apb_running) and with no request open; a core reset keeps an open request, so the snapshot holds from each toggle until the core sees the acknowledge of the copy edge that answers it, and the copies load one apb_clk edge after the synchronised request toggles"
 
 # the control register uses only the enable and clear bits of a write
 [[allow]]

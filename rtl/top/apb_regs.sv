@@ -2,7 +2,9 @@
 // synchronised as a level and CLEAR as a toggle. The core keeps
 // the segment counters and publishes a snapshot of all status through a
 // toggle handshake, capturing a new snapshot as soon as the last one is
-// acknowledged.
+// acknowledged. The APB reset clears both ends of the handshake; a core
+// reset clears neither, so it never withdraws a request that the APB domain
+// may have seen.
 module apb_regs (
   // APB domain
   input  logic apb_clk,
@@ -121,23 +123,27 @@ module apb_regs (
     .q(acknowledge_seen)
   );
 
-  assign publish_now = publish_request == acknowledge_seen;
+  // The core publishes only out of both resets and with no request open.
+  assign publish_now = rst_n & apb_running & (publish_request == acknowledge_seen);
 
+  // The request is cleared by the APB reset, as the acknowledge is in the APB
+  // domain, and kept through a core reset: an open request stays open until
+  // the APB domain has copied the snapshot and acknowledged it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!apb_running) begin
       publish_request <= 1'b0;
     end else if (publish_now) begin
       publish_request <= ~publish_request;
     end
   end
 
-  // The snapshot has no reset and changes only while no request is open, so
-  // the APB side may copy it whenever it sees the request toggle.
+  // The snapshot has no reset and loads only with a request toggle, so it
+  // holds from each toggle until the APB edge that copies it.
   logic snapshot_clock;
 
   clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(rst_n & publish_now),
+    .enable(publish_now),
     .test_enable(scan_en),
     .gated_clk(snapshot_clock)
   );

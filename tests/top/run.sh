@@ -1,5 +1,6 @@
 #!/bin/sh
-# kv_forward and apb_regs benches, each also run once with a wrong expectation that must fail
+# kv_forward, apb_regs and apb_snapshot benches, each also run once with a wrong expectation
+# or a mutant that must fail
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work="$root/build/top_tests"
@@ -20,10 +21,11 @@ run() {
     failed=$((failed + 1))
     return
   fi
-  "$work/$name/sim" >"$work/$name.log" 2>&1
+  timeout 600 "$work/$name/sim" >"$work/$name.log" 2>&1
+  status=$?
   summary=$(grep -E "[0-9]+ passed, [0-9]+ failed" "$work/$name.log" | tail -n 1)
   bench_failed=$(echo "$summary" | sed -n 's/.* \([0-9][0-9]*\) failed.*/\1/p')
-  if [ -z "$summary" ]; then
+  if [ -z "$summary" ] || [ "$status" != 0 ]; then
     result=broken
   elif [ "$bench_failed" = 0 ]; then
     result=pass
@@ -49,6 +51,26 @@ run apb_regs apb_regs_tb pass $gate "$common/sync_2ff.sv" "$common/reset_sync.sv
   "$root/tests/top/apb_regs_tb.sv"
 run apb_regs_wrong apb_regs_tb fail -GEXPECTED_ID=32\'hD1A70101 $gate "$common/sync_2ff.sv" "$common/reset_sync.sv" \
   "$units/apb_regs.sv" "$root/tests/top/apb_regs_tb.sv"
+
+snapshot="$gate $common/sync_2ff.sv $common/reset_sync.sv"
+run apb_snapshot apb_snapshot_tb pass $snapshot "$units/apb_regs.sv" "$root/tests/top/apb_snapshot_tb.sv"
+run apb_snapshot_wrong apb_snapshot_tb fail -GCURRENT_WITHIN=4 $snapshot "$units/apb_regs.sv" \
+  "$root/tests/top/apb_snapshot_tb.sv"
+
+# mutant: a core reset withdraws an open request
+# All three edits must apply; otherwise the mutant is not the old handshake and
+# its failure would show nothing.
+mutant="$work/apb_regs_core_reset.sv"
+sed -e 's/assign publish_now = rst_n & apb_running & (publish_request == acknowledge_seen);/assign publish_now = publish_request == acknowledge_seen;/' \
+  -e 's/if (!apb_running) begin/if (!rst_n) begin/' \
+  -e 's/\.enable(publish_now),/.enable(rst_n \& publish_now),/' \
+  "$units/apb_regs.sv" >"$mutant"
+if [ "$(diff "$units/apb_regs.sv" "$mutant" | grep -c '^>')" = 3 ]; then
+  run apb_snapshot_mutant apb_snapshot_tb fail $snapshot "$mutant" "$root/tests/top/apb_snapshot_tb.sv"
+else
+  echo "apb_snapshot_mutant: the mutation of apb_regs.sv did not apply"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
