@@ -100,7 +100,9 @@ its own Q first. The chip's tile wrapper builds the next tile's input stream
 from that tile's header and Q, followed by this forward. A beat taken on
 ``in_`` while the east buffer is empty is offered on ``fwd_`` four edges later
 and taken at the fifth when ``fwd_ready`` is high. Holding ``fwd_ready`` low
-stalls the west stream's K/V beats within four cycles.
+stalls the west stream's K/V beats within four cycles. After a core reset the
+forward stream ends part of the way through the discarded segment, so the
+tiles that it feeds must be reset with this one.
 
 Abutted timing
 --------------
@@ -137,7 +139,8 @@ available. ``apb_clk`` (100 MHz) is asynchronous to it. Both clocks must run
 while either reset is asserted. Each reset is synchronised inside the tile, so
 the reset pins may be driven from any clock domain. The minimum reset lengths
 and the effect of resetting one domain alone are in the specification, Clocks
-and resets.
+and resets. After a core reset the tile takes the next beat on ``in_`` as
+header beat 0, so the sender must start again with a header.
 
 Test
 ----

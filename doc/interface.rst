@@ -94,7 +94,8 @@ Forward stream
 Every K/V beat taken on ``in_`` leaves on ``fwd_`` unchanged and in order.
 Header and Q beats are not forwarded. A beat taken at edge ``E`` while the
 east buffer is empty is offered from edge ``E + 4`` and, with ``fwd_ready``
-high, taken at edge ``E + 5``. Once ``fwd_valid`` has been high with
+high, taken at edge ``E + 5``. A beat waiting in the east buffer is offered
+from the edge that takes the beat ahead of it. Once ``fwd_valid`` has been high with
 ``fwd_ready`` low, ``in_`` takes at most two more K/V beats in the next four
 cycles and then none until the east buffer and the forward registers are
 empty. The chip's tile wrapper merges this stream with
@@ -109,7 +110,7 @@ Beat ``b`` carries elements ``8b`` to ``8b + 7``, element ``8b + e`` at bits
 row's log-sum-exp. Beats of different rows may interleave, because the four
 partitions drain at the same time and each beat names its row. Rows of
 different blocks leave in a free order. Rows of one query block that a single
-partition finishes leave in ascending order. ``out_last`` marks the last beat
+partition finishes leave one after another in ascending order. ``out_last`` marks the last beat
 of a segment to leave. All beats of a segment leave before any beat of the
 next. The values are defined bit for bit
 in the specification, Arithmetic and Attention per row.
@@ -142,23 +143,24 @@ address name                   access reset        description
 0x18    ``KV_BEATS``           RO     0            K/V beats taken on ``in_``, modulo ``2^32``
 ======= ====================== ====== ============ ====================================================
 
-``CTRL`` bits 31 to 2 read 0 and ignore writes. ``BUSY`` is 1 from the edge
-that takes a header until the last beat of that segment (or of any later
+``CTRL`` bits 31 to 2 read 0 and ignore writes, and ``STATUS`` bits 31 to 3
+read 0. ``BUSY`` is 1 from the edge that takes a good header until the last beat of that segment (or of any later
 accepted segment) has left on ``out_``. ``CLEAR`` sets ``INTERVAL`` to 0, and
 the next segment end loads the cycles since the previous one. After a core
 reset ``INTERVAL`` stays 0 until two segments have ended. While ``ENABLE`` is 0
 no header beat is taken, so bad header beats are neither taken nor counted.
 
 The core publishes ``BUSY``, ``HEADER_ERROR`` and the four counters to the APB
-domain through a request and acknowledge handshake. A read returns the last
-published values, which are at most 12 ``apb_clk`` cycles old in steady
-operation and current again within 24 ``apb_clk`` cycles after an APB reset.
+domain through a request and acknowledge handshake. A read returns the value
+that the register holds at the edge that ends the first cycle of the access
+phase. Published values are at most 12 ``apb_clk`` cycles old in steady
+operation and current again within 24 ``apb_clk`` cycles after either reset.
 ``CORE_RESET`` is the core logic's reset state through a synchroniser and one
 register, so it follows the core reset within 3 ``apb_clk`` cycles, and a core
 reset shorter than 2 ``apb_clk`` cycles may not be seen. A write of
 ``ENABLE = 0`` stops the tile taking the next header; a segment in progress
-completes. ``CLEAR`` reaches the core within 4 ``clk`` cycles plus 3
-``apb_clk`` cycles of the write.
+completes. ``ENABLE`` and ``CLEAR`` reach the core within 4 ``clk`` cycles
+plus 3 ``apb_clk`` cycles of the write.
 
 Access while the core is in reset
   Registers are read and written as usual. ``CORE_RESET`` reads 1, the other
@@ -171,13 +173,15 @@ Resets
 ------
 
 Each reset, its minimum length and what a reset of one domain alone does are
-given in the specification, Clocks and resets. In short: ``in_ready``,
-``out_valid`` and ``fwd_valid`` fall at the second ``clk`` edge that samples
-``rst_n`` low, before the logic behind them is cleared, and rise no earlier
-than the fifth edge after release. ``apb_pready`` follows ``apb_rst_n`` the
-same way in its own domain. An APB access whose setup phase begins before
-``apb_pready`` has left reset completes at the fifth ``apb_clk`` edge after
-release or later.
+given in the specification, Clocks and resets. In short, with ``E0`` the
+first edge that samples the pin low and ``E1`` the first that samples it high:
+``in_ready``, ``out_valid`` and ``fwd_valid`` fall at the third ``clk`` edge
+that samples ``rst_n`` low (``E0 + 2``), before the logic behind them is
+cleared, and a beat can still be taken at ``E0 + 2``. They rise from edge
+``E1 + 5``, so the first transfer can complete at ``E1 + 6``. ``apb_pready``
+follows ``apb_rst_n`` the same way in its own domain, so an APB access whose
+setup phase begins before ``apb_pready`` has left reset completes at
+``apb_clk`` edge ``E1 + 6`` or later.
 
 Partition ports
 ---------------
@@ -197,15 +201,15 @@ port              dir   width description
 ``scan_out``      out   8     tied low in RTL, driven by the stitched chains
 ``part_id``       in    2     partition index, tied at the top
 ``tdm_start``     in    1     first cycle of a frame of 64 bank slots
-``cmd_valid``     in    1     tile and drain commands (``cmd_t`` in ``attn_pkg``)
+``cmd_valid``     in    1     tile and drain commands, fields below
 ``cmd_ready``     out   1
 ``cmd_data``      in    112
 ``k_req``         out   1     K read in this slot, held for the slot's first cycle
 ``k_addr``        out   8     token
 ``v_req``         out   1     V read in this slot
 ``v_addr``        out   8     token
-``kw_kvalid``     in    1     ``kw_data`` holds a K word, ``KV_READ_LATENCY`` cycles
-                              after its request
+``kw_kvalid``     in    1     ``kw_data`` holds a K word, 3 cycles
+                              (``KV_READ_LATENCY``) after its request
 ``kw_qvalid``     in    1     ``kw_data`` holds half of a query word
 ``kw_qslot``      in    1     query slot of that word
 ``kw_qaddr``      in    6     word address ``{qsel, token[3:0], half}``
@@ -228,4 +232,33 @@ port              dir   width description
 ``kw_kvalid`` and ``kw_qvalid`` are never high together. The two parts of a
 query word arrive part 0 first. A word of K arrives on ``kw_data`` with the
 dimensions of the bank that the slot gave the partition (specification,
-Partition operation), and a V word likewise on ``vw_data``.
+Partition operation), and a V word likewise on ``vw_data``. A word from K
+bank ``g`` or V bank ``4 + g`` carries dimension ``16 g + i`` of its token at
+bits ``8 i + 7 : 8 i``.
+``kv_active`` rises, and ``q_idle`` falls for the command's slot, within two
+cycles after the edge that takes a tile command.
+
+A command on ``cmd_data`` has these fields. Fields that a drain does not use
+are sent as 0.
+
+=============== ========== ==============================================================
+field           bits       meaning
+=============== ========== ==============================================================
+``drain``       111        1 for a drain command, 0 for a tile command
+``slot``        110        the query slot
+``qsel``        109        the block's half of the slot, local rows ``16 qsel`` to
+                           ``16 qsel + 15``
+``qblock``      108:105    query block ``qb``
+``kblock``      104:101    key block ``kb`` of a tile
+``first``       100        the item's first tile of this query block: the rows start from
+                           ``m`` = minus infinity and ``l`` = ``O`` = +0
+``kind``        99:98      0 whole, 1 low half, 2 high half. A drain's kind leaves on
+                           ``res_kind``
+``seg``         97         the segment parity. A drain's leaves on ``res_seg``
+``length``      96:88      ``L``. A drain sends only rows with ``q < L``
+``block_start`` 87:80      ``ds(16 qb)``, for a tile
+``doc_starts``  79:64      bits ``16 qb`` to ``16 qb + 15`` of the document-start bitmap,
+                           for a tile
+``sqk``         63:32      ``mul(sq[qb], sk[kb])``, for a tile
+``sv``          31:0       ``sv[kb]``, for a tile
+=============== ========== ==============================================================

@@ -131,7 +131,7 @@ Reset runs
 After a reset that interrupts a segment, the bench discards the rows and
 forward beats of the interrupted traffic and sends the segment again from
 its header. It presents header beat 0 throughout the reset, so the first
-transfer after release can complete at ``E1 + 5``, and it prints the edge at
+transfer after release can complete at ``E1 + 6``, and it prints the edge at
 which it did. After the last reset it sends every segment of the case, so
 the checked rows are exactly those of ``out.hex``.
 
@@ -166,11 +166,8 @@ Readings of the specification
 The bench takes these readings where the documents leave room. Each is a
 question for the specification's owner rather than a tolerance for the RTL.
 
-* An APB access whose setup edge is earlier than ``E1 + 3`` cannot show the
-  one wait state, and must only complete, at ``E1 + 5`` or later.
 * ``STATUS.CORE_RESET`` is read 0 from 28 APB cycles after a reset of
-  either domain, and published counters are judged from 24 APB cycles after
-  an APB reset.
+  either domain.
 * ``INTERVAL`` is checked only with two segments since the last core reset
   and no ``CLEAR`` between them.
 * Unused ``CTRL`` bits are not checked.
@@ -189,6 +186,23 @@ segment, and samples ``in_ready``, ``out_valid``, ``out_last``,
 missing or when the build fails. It passes on the real top (4,306 core and
 387 APB cycles checked), and ``tests/xcheck/fault.sh`` shows it failing when
 the merge's ``out_last`` register loses its reset.
+
+``tests/top/run.sh`` runs unit benches of ``kv_forward`` and ``apb_regs``
+under Verilator. ``tests/top/apb_snapshot_tb.sv`` resets one domain alone
+while the core's counters change every cycle: 792 core resets at each of 6,
+10 and 16 ``clk`` cycles, started 0 to 65 cycles after the snapshot request
+rises and at 12 phases of ``apb_clk`` against ``clk``, and 792 APB resets of
+6 ``apb_clk`` cycles at 132 phases. At every copy edge the snapshot must not
+have loaded since the APB edge that sampled the request being answered, and
+the copies must equal it. The copies must also be current again within 24
+``apb_clk`` cycles of each release. They are within 5 after a core reset and
+2 after an APB reset, counted from the first ``apb_clk`` edge after the pin
+rises. The bench fails with 2,856 misses on a mutant whose core reset clears
+the request, as the handshake first did, and with a bound of 4 cycles in
+place of 24. The simulation has no metastability, so it shows where a copy
+could take a mix of two snapshots rather than the mix itself. It runs no APB
+traffic, no ``CLEAR`` and no reset of both domains, and its APB-reset sweep
+passes on the old handshake too.
 
 Sign-off does not trace scan chains, so we check them on the layout
 databases ourselves. ``flow/check_chains.py`` traces every chain of a
