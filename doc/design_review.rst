@@ -13,7 +13,8 @@ second floorplan's global route (records ``top_second_pass`` and
 ``top_bank_rows``), row T12 from the route view of the partitions
 (record ``top_route_view``), row T13 from the column east of the banks
 (record ``top_column_room``), and rows T14 and T15 from run D's detailed
-route and its slew pins (record ``top_detail_route``). Row C1 is a fault of
+route and its slew pins (record ``top_detail_route``), and row T16 from run
+F's scan chains (record ``top_snapshot_rebuild``). Row C1 is a fault of
 the status snapshot's crossing under a core reset alone. The test or run column
 names what exists in the repository, and the status column says whether it
 has been run on the design as it stands (see the runs table for figures).
@@ -220,3 +221,9 @@ has been run on the design as it stands (see the runs table for figures).
      - The registers for an east partition's pins stand spread over the height of its row, so that its crossings leave the column at other heights than the west partition's pins (``flow/diamantina_attn.forward.tcl``); spreading the registers across the column's width alone changed nothing (runs 3 and 4).
      - Cell area against row area in the column level with the pins, after placement and after the route's repair; the detailed route's violations by place.
      - open: in run 5 (8 threads) the band reads 67% and 48% after placement and 76% and 55% after the repair stage, against 98% and 99% in run D, with -5.9 ps, hold +9.4 ps and no overflow after the repair stage; spread across the column's width alone it stayed at 100% (run 3); the Makefile's run E repeated run 5 to the last digit; not routed in detail (record ``top_detail_route``)
+   * - T16
+     - The top's core chains take their flops in four stripes of equal count by x, each in rows of 2 um across the whole stripe, and they were ordered before the units went back into their strips. The stripe that spans the cluster, and unit cells that global placement had left across it, made 343 scan hops of about 500 um in run F. One runs along the south edge in two 240 um stages over the partitions, where no repeater can sit, and it was the worst setup path after the repair stage (-197.8 ps), since the kit's scan flops check ``SI`` at the core period whatever ``SE`` holds.
+     - high
+     - The units go back into their strips before the chains are ordered, and a stripe goes down and back up each strip or channel in it in turn, so that it crosses the cluster once between one and the next (specification, Scan).
+     - Scan hops over 200 um on the placed top; the trial from global placement to the repair stage of record ``top_snapshot_rebuild``; the partition's chains compared flop by flop.
+     - trial: 2 hops over 200 um against 343, and -61.1 ps, hold +3.9 ps after the repair stage against -197.8 ps and +9.6 ps (record ``top_snapshot_rebuild``); not built by the Makefile or routed

@@ -155,6 +155,10 @@ top, registers E, make  placement                  +1.0      0.00       n/a    0
 top, registers E, make  clock tree                 +3.8      0.00       +2.9   n/a            n/a    160,827 (84%)
 top, registers E, make  global route, its RC       -60.4     -3.05      -29.2  0 gcells       n/a    n/r
 top, registers E, make  same, legalised            -5.9      -0.01      +9.4   0 gcells       n/a    161,042 (84%)
+top, snapshot F, make   placement                  +2.2      0.00       n/a    0.099 / n/r    n/a    159,669 (83%)
+top, snapshot F, make   clock tree                 +3.8      0.00       +7.8   n/a            n/a    160,864 (84%)
+top, snapshot F, make   global route, its RC       -137.8    -8.33      -35.8  0 gcells       n/a    n/r
+top, snapshot F, make   same, legalised            -197.8    -1.16      +9.6   0 gcells       n/a    161,108 (84%)
 ======================= ========================== ========= ========== ====== ============== ====== ====================
 
 n/r: not recorded, because the log of that run was overwritten by the next.
@@ -262,6 +266,14 @@ Records
   What filled the column east of the banks, the legalisation, wire figure
   and floorplan changes that give it room, and the stage that repairs on the
   global route's own parasitics (runs A to D).
+``top_detail_route``
+  Run D's detailed route, where its violations stood, the repeater stations
+  and the east partitions' pin registers spread over their rows (runs 1 to
+  5 and the Makefile's run E).
+``top_snapshot_rebuild``
+  Both levels built again from an empty build folder on the RTL with the
+  mended snapshot handshake: the partition to sign-off, the top to its
+  detailed route (run F).
 
 ``attn_partition.final.png`` and ``diamantina_attn.final.png`` show the
 routed levels (signal wiring in grey, white at the 99th percentile of its own
@@ -282,5 +294,7 @@ the north strip cut (record ``top_route_view``, flow of ``dfaff9d``): 167
 overflow, in the column east of the banks.
 ``diamantina_attn.grt_column_room.congestion.png`` is the same drawing for
 run D of record ``top_column_room`` (flow of ``6810529``, 72 overflow,
-``grt_route.odb`` and its congestion report), and the top's
-``diamantina_attn.place.png`` is that run's placement (``flow/image.py``).
+``grt_route.odb`` and its congestion report). The top's
+``diamantina_attn.place.png`` is run F's placement and
+``diamantina_attn.place_registers.png`` run 5's of record
+``top_detail_route`` (``flow/image.py``).
