@@ -224,6 +224,6 @@ has been run on the design as it stands (see the runs table for figures).
    * - T16
      - The top's core chains take their flops in four stripes of equal count by x, each in rows of 2 um across the whole stripe, and they were ordered before the units went back into their strips. The stripe that spans the cluster, and unit cells that global placement had left across it, made 343 scan hops of about 500 um in run F. One runs along the south edge in two 240 um stages over the partitions, where no repeater can sit, and it was the worst setup path after the repair stage (-197.8 ps), since the kit's scan flops check ``SI`` at the core period whatever ``SE`` holds.
      - high
-     - The units go back into their strips before the chains are ordered, and a stripe goes down and back up each strip or channel in it in turn, so that it crosses the cluster once between one and the next (specification, Scan).
+     - Proposed: the units go back into their strips before the chains are ordered, and a stripe goes down and back up each strip or channel in it in turn, so that it crosses the cluster once between one and the next (``runs/top_snapshot_rebuild.chains.patch``, not yet in the flow).
      - Scan hops over 200 um on the placed top; the trial from global placement to the repair stage of record ``top_snapshot_rebuild``; the partition's chains compared flop by flop.
-     - trial: 2 hops over 200 um against 343, and -61.1 ps, hold +3.9 ps after the repair stage against -197.8 ps and +9.6 ps (record ``top_snapshot_rebuild``); not built by the Makefile or routed
+     - open: in a trial with the patch, 2 hops over 200 um against 343, and -61.1 ps, hold +3.9 ps after the repair stage against -197.8 ps and +9.6 ps (record ``top_snapshot_rebuild``); not built by the Makefile or routed

@@ -69,12 +69,6 @@ proc clock_port {net} {
 }
 
 # flops by clock domain, at their placed centres
-# The top's units go back into their strips first. Cells that global placement left across the cluster
-# would otherwise be stitched where they do not stay, and the pins stage moves them across the die later.
-if {$design eq "diamantina_attn"} {
-  source flow/diamantina_attn.units.tcl
-}
-
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -147,10 +141,7 @@ proc order_band {flops} {
 }
 
 # Top chains start and end on the north edge: down the west half of a vertical stripe, back up the east half.
-# A stripe that spans the cluster does this in each strip and channel apart, one after another from the west,
-# and crosses over the partitions only at the north edge. Rows of 2 um across the whole stripe made 343 scan
-# hops of about 500 um over the cluster in run F (record top_snapshot_rebuild), which no repeater could serve.
-proc order_down_up {flops} {
+proc order_stripe {flops} {
   set sorted [lsort -real -index 1 $flops]
   set half [expr {[llength $sorted] / 2}]
   set down {}
@@ -168,27 +159,6 @@ proc order_down_up {flops} {
   set order {}
   foreach group [list $down $up] {
     lappend order {*}[lmap item [lsort -real -index 0 [lsort -real -index 1 $group]] {lindex $item 2}]
-  }
-  return $order
-}
-
-proc order_stripe {flops} {
-  set regions {}
-  set region {}
-  set last_x {}
-  foreach flop [lsort -real -index 1 $flops] {
-    set x [lindex $flop 1]
-    if {$last_x ne {} && $x - $last_x > 20.0} {
-      lappend regions $region
-      set region {}
-    }
-    lappend region $flop
-    set last_x $x
-  }
-  lappend regions $region
-  set order {}
-  foreach region $regions {
-    lappend order {*}[order_down_up $region]
   }
   return $order
 }

@@ -109,10 +109,13 @@ So it comes with this netlist's placement and not with the views.
 Chains strip by strip
 ---------------------
 
-The units now go back into their strips before the chains are ordered, and
-a stripe goes down and back up each strip or channel in it in turn
-(``flow/scan_stitch.tcl``, review row T16). A trial ran this flow outside
-the Makefile from run F's scan database through global placement,
+A change of ``flow/scan_stitch.tcl`` sends the top's units back into their
+strips before the chains are ordered, and has a stripe go down and back up
+each strip or channel in it in turn (review row T16). It is kept as
+``runs/top_snapshot_rebuild.chains.patch``, outside the flow and CI, since
+this work changes the RTL's snapshot handshake alone. It applies to the
+flow of ``fa0d185``. A trial ran it outside the Makefile from run F's scan
+database through global placement,
 placement, clock stage, global route and repair stage, at 8 threads with the
 same views as the Makefile. The top's chains then hold 2 hops over 200 um
 (294 and 343 um, between the west strip and the vertical channel and
@@ -143,7 +146,7 @@ ps after it. The east region's ungated registers spread further in this
 run (1,046 of 1,350 within 30 ps of the partitions', latest 703.6 ps).
 
 The partition's own chains do not change: its global placement with the
-new script gives the same SI connection and place for each of its 9,600
+patched script gives the same SI connection and place for each of its 9,600
 scan flops as its Makefile build.
 
 Detailed route
