@@ -220,7 +220,7 @@ has been run on the design as it stands (see the runs table for figures).
      - high
      - The registers for an east partition's pins stand spread over the height of its row, so that its crossings leave the column at other heights than the west partition's pins (``flow/diamantina_attn.forward.tcl``); spreading the registers across the column's width alone changed nothing (runs 3 and 4).
      - Cell area against row area in the column level with the pins, after placement and after the route's repair; the detailed route's violations by place.
-     - open: in run 5 (8 threads) the band reads 67% and 48% after placement and 76% and 55% after the repair stage, against 98% and 99% in run D, with -5.9 ps, hold +9.4 ps and no overflow after the repair stage; spread across the column's width alone it stayed at 100% (run 3); the Makefile's run E repeated run 5 to the last digit; not routed in detail (record ``top_detail_route``)
+     - open: in run 5 (8 threads) the band reads 67% and 48% after placement and 76% and 55% after the repair stage, against 98% and 99% in run D, with -5.9 ps, hold +9.4 ps and no overflow after the repair stage; spread across the column's width alone it stayed at 100% (run 3); the Makefile's run E repeated run 5 to the last digit (record ``top_detail_route``); run F's detailed route, on the RTL of ``2e9a68b``, had none of its 675 violations after round 10 in the column and was stopped in round 14 with 310, at the west edge's input pins and the merge's port logic (record ``top_snapshot_rebuild``)
    * - T16
      - The top's core chains take their flops in four stripes of equal count by x, each in rows of 2 um across the whole stripe, and they were ordered before the units went back into their strips. The stripe that spans the cluster, and unit cells that global placement had left across it, made 343 scan hops of about 500 um in run F. One runs along the south edge in two 240 um stages over the partitions, where no repeater can sit, and it was the worst setup path after the repair stage (-197.8 ps), since the kit's scan flops check ``SI`` at the core period whatever ``SE`` holds.
      - high

@@ -159,6 +159,9 @@ top, snapshot F, make   placement                  +2.2      0.00       n/a    0
 top, snapshot F, make   clock tree                 +3.8      0.00       +7.8   n/a            n/a    160,864 (84%)
 top, snapshot F, make   global route, its RC       -137.8    -8.33      -35.8  0 gcells       n/a    n/r
 top, snapshot F, make   same, legalised            -197.8    -1.16      +9.6   0 gcells       n/a    161,108 (84%)
+top, snapshot F, make   detailed route, stopped    n/r       n/r        n/r    n/a            310    n/r
+top, chains by strip    clock tree                 -0.2      0.00       -29.6  n/a            n/a    160,610 (84%)
+top, chains by strip    same, legalised            -61.1     -0.25      +3.9   0 gcells       n/a    160,927 (84%)
 ======================= ========================== ========= ========== ====== ============== ====== ====================
 
 n/r: not recorded, because the log of that run was overwritten by the next.

@@ -167,14 +167,38 @@ round   violations, run F      run D (``top_detail_route``)
 3       2,128 (7.4 min)        3,125 (16.6 min)
 4       1,504 (5.8 min)        2,382 (10.9 min)
 5       1,392 (4.8 min)        1,989 (7.3 min)
-6       1,238                  1,720 (6.1 min)
+6       1,238 (4.7 min)        1,720 (6.1 min)
+7       1,181 (5.8 min)        1,610 (7.4 min)
+8       1,019 (5.6 min)        1,549 (9.9 min)
+9       955 (7.5 min)          1,120 (13.3 min)
+10      675 (6.3 min)          898 (13.1 min)
+11      443 (8.0 min)          stopped
+12      372 (11.6 min)
+13      310 (14.2 min)
 ======= ====================== ==========================
 
 Peak memory was 22.6 GB. From round 4 on the router kept about two of its
 eight threads busy (cpu time over elapsed time), as in run D, so the
-violations again stand in a few spots.
+violations again stand in a few spots. They are no longer in the column's
+pin bands. The router's report after round 10 (``route_drc.rpt-10``) places
+537 of its 675 violations at the west edge, x = 0 to 20 um and y = 140 to
+180 um, and the other 138 at the east edge, x = 580 to 600 um and y = 140
+to 160 um. By type: end-of-line keep-out 253, shorts 218, metal spacing 89,
+end-of-line spacing 57, cut spacing 44. The west spot lies at the input
+stream's pins (``in_data`` at y = 142.8 to 167.3 um), and the east one in the
+merge's port logic, above the result pins (``out_data`` at y = 107.2 to 131.7
+um). In run F's ``grt.odb`` the cells
+within x = 0 to 10 um, y = 145 to 160 um (the input ports' buffers and
+``kv_input``'s first registers) take 87% of their rows' area, and those
+within x = 585 to 595 um, y = 140 to 155 um (``u_softmax_merge``'s port
+logic, 486 of 650 cells) 99%.
 
-The route was still running at the commit of this record.
+The route was stopped by hand in round 14 for the session's end, after
+about 2 h 38 min, with 310 violations after round 13 and about one thread
+busy. Its database was not written, so no ECO, final stage or sign-off
+followed. The two spots are the next place to work: the input ports'
+buffers and ``kv_input``'s first registers at the west edge, and the merge's
+port logic in the east strip.
 
 What was not run
 ----------------
