@@ -152,8 +152,8 @@ no header beat is taken, so bad header beats are neither taken nor counted.
 
 The core publishes ``BUSY``, ``HEADER_ERROR`` and the four counters to the APB
 domain through a request and acknowledge handshake. A read returns the value
-that the register holds at the edge that ends the first cycle of the access
-phase. Published values are at most 12 ``apb_clk`` cycles old in steady
+that the register holds at the edge before the one that completes the access.
+Published values are at most 12 ``apb_clk`` cycles old in steady
 operation and current again within 24 ``apb_clk`` cycles after either reset.
 ``CORE_RESET`` is the core logic's reset state through a synchroniser and one
 register, so it follows the core reset within 3 ``apb_clk`` cycles, and a core
